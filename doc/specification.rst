@@ -1,0 +1,502 @@
+Skew partitioner specification
+==============================
+
+The skew partitioner tags every tuple of a hash join with one of 32 output
+buckets. Four lanes each take one tuple per cycle, a 32-bit dictionary-encoded
+key and a 64-bit row ID, and return it with a bucket, a hot flag and a 6-bit
+hot-set index. A count-min sketch counts the keys, and a table of the most
+frequent keys (the hot set) marks heavy hitters. Hot keys are spread
+round-robin over a programmed group of buckets, so that no join engine
+receives a skewed share. The query accelerator carries eight of these blocks,
+one per hash-join engine.
+
+The block is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts. It is
+a top level with two hardened partitions, the lane partition, placed four
+times, and the sketch partition, which holds the 24 counter SRAMs. This
+document is the plan that you build, place and sign off from. What is seen at
+the ports and registers is specified in the interface specification, which is
+what you verify against.
+
+Function
+--------
+
+Each lane hashes the key with three fixed H3 hashes, one per sketch row. Each
+hash gives a bank (3 bits), a word (6 bits) and a counter slot (2 bits). In
+parallel the lane finds the key's range bucket among 31 programmed splitters
+and matches the key against its copy of the hot-set keys (a CAM). The lane
+then sends one increment request per row to the sketch. When the sketch
+accepts the three requests, the tuple moves on and leaves the lane with its
+bucket. A hot tuple gets the bucket that is its range bucket plus a
+round-robin offset, modulo 32, where the offset runs over the programmed group
+width.
+
+The sketch has three rows of eight banks. Each bank is a 64-word macro of four
+16-bit saturating counters per word. Every accepted tuple adds one to one
+counter in each row. The three updated counts return to the lane, which takes
+their minimum as the key's estimate and offers it to the top.
+
+The top keeps the hot-set table. An offer from a key already in the table
+refreshes its estimate. An offer from a new key replaces the least entry when
+its estimate is larger. Every change is broadcast to the CAMs of all four
+lanes. The top also holds the edge staging of the tuple streams and a 32-bit
+AHB-Lite slave for the splitters, the group width, the sketch clear and
+read-back of the table.
+
+Peak throughput is four tuples per cycle. The sustained workload must reach
+3.6 tuples per cycle on uniform and on Zipf-1.0 keys, and the uncontended
+latency must be at most 14 cycles port to port.
+
+Levels and names
+----------------
+
+Cell counts are estimates until the first synthesis, which also sets
+``HOT_ENTRIES`` (32 planned, 16 to 48 accepted) to bring the total nearest
+115,000 placed cells.
+
+================  ==========================  =====================  ==========================================
+Level             Module and instances        Cells (estimate)       Limits
+================  ==========================  =====================  ==========================================
+Top               ``skew_partitioner``        11,000 of its own      ``signoff/skew_partitioner.limits.toml``
+Lane partition    ``lane_partition``,         20,000 each            ``signoff/lane_partition.limits.toml``
+                  ``u_lane0`` to ``u_lane3``
+Sketch partition  ``sketch_partition``,       24,000 and 24 macros   ``signoff/sketch_partition.limits.toml``
+                  ``u_sketch``
+================  ==========================  =====================  ==========================================
+
+Every size comes from the package ``skew_partitioner_pkg``. The hardened
+partitions are instantiated without parameter overrides, so a size is changed
+in one place. The ECO revision is the variant ``eco`` of the sketch partition
+and of the top.
+
+Clocks, resets and modes
+------------------------
+
+================  =============================================  ==========================  ===========
+Name              Kind                                           Function mode               Shift mode
+================  =============================================  ==========================  ===========
+``core_clk``      Clock of the whole core                        1.176 ns, 35 ps setup and   10 ns
+                                                                 8 ps hold uncertainty
+``fabric_clk``    AHB-Lite HCLK, asynchronous to ``core_clk``    2.5 ns, 75 ps setup and     10 ns
+                                                                 8 ps hold uncertainty
+``core_rst_n``    Core reset, active low                         asserted asynchronously,
+                                                                 two-stage synchronizer
+``fabric_rst_n``  AHB-Lite HRESETn, active low                   deasserted synchronously
+                                                                 to ``fabric_clk``
+``scan_en``       Scan shift enable                              0                           1
+``test_mode``     Synchronizer bypass                            0                           1
+================  =============================================  ==========================  ===========
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+Only the top has ``fabric_clk``, and only its AHB-Lite slave runs on it.
+
+No ASAP7 scan flop has an asynchronous reset, so every reset is synchronous.
+Only control state is reset: valid bits, pointers, counters, state machines
+and the group width. Datapath flops (keys, row IDs, counts, splitters, CAM
+keys) are qualified by their valid bits and are not reset. ``fabric_rst_n`` is
+already synchronous to ``fabric_clk``, so the fabric domain uses it directly
+and can take an access in the first cycle after it. Only its copy into the core
+domain passes a synchronizer. In ``test_mode`` both synchronizers are bypassed,
+so that the reset pin controls reset during scan capture.
+
+A core reset starts a sketch clear. The accept stays low while all 64 words of
+the 24 macros are written to zero, so the sketch never counts from power-up
+contents. Each reset's effect at the ports, and its exit latency, are in the
+interface specification.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must be long enough for every synchronizer and handshake that it
+clears. The table adds up the cycles for each.
+
+=============================  ================================================  ==================
+Reset                          What it must cover                                Minimum low time
+=============================  ================================================  ==================
+``core_rst_n``, core side      Synchronizer (2) and lane retiming flop (1).      16 ``core_clk``
+                               An AHB request toggle launched up to 3
+                               ``fabric_clk`` cycles (7.5 ns, 7 core cycles)
+                               after the reset falls, before the fabric sees
+                               the core-in-reset flag. Its synchronizer into
+                               the core (3), so the request follower is
+                               loaded after the last toggle. Margin of 3.
+``core_rst_n``, fabric side    Synchronizer of the core-in-reset flag (2 and     6 ``fabric_clk``
+                               1 for sampling), then the two-cycle ERROR
+                               response of a pending access, and 1 of margin.
+``fabric_rst_n``, fabric side  One edge to reset the slave and its request       4 ``fabric_clk``
+                               toggle. Four cycles (10 ns) also cover the 8
+                               core cycles (9.4 ns) below.
+``fabric_rst_n``, core side    Synchronizer of the fabric-reset flag (2 and 1    8 ``core_clk``
+                               for sampling), the reset request toggle through
+                               its synchronizer (3), one cycle in which the
+                               follower and acknowledge are loaded from it,
+                               and 1 of margin.
+=============================  ================================================  ==================
+
+After a fabric reset the slave holds its first request toggle until four
+``fabric_clk`` cycles (10 ns, more than 8 core cycles) have passed, so the core
+side has left realignment before it can see a new request. Both clocks must run
+during either reset.
+
+Pipeline
+--------
+
+A tuple passes seven registers between its input and output transfers: the
+top's input staging, the lane stages L0 to L4, and the top's output staging.
+The uncontended latency is therefore 7 cycles, within the 14 allowed.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+L0     Two-entry skid buffer. The ready sent to the top comes from a flop, so the
+       accept never reaches the top.
+L1     Capture from L0. Three H3 hashes give bank, word and slot for each row.
+       First half of the 31 splitter compares.
+L2     Range bucket as the number of splitters not above the key (a population
+       count, so any splitter set gives a defined bucket). CAM match against
+       ``HOT_ENTRIES`` entries gives hot and the hot index. Bank selects are
+       decoded to one-hot and registered.
+L3     The three row requests (one-hot bank, word, slot and a 4-bit tag) go to
+       the sketch, and the accept returns in the same cycle. Hot bucket from
+       the entry's round-robin offset.
+L4     Output register towards the top's output staging.
+=====  ==========================================================================
+
+L1 to L3 hold when the lane is refused, when L4 is full, or when the collector
+entry of the next tag is busy. The last two come from registers at the start of
+the cycle, so only the accept is late, and it stops at the lane's own clock gate
+enables and the L0 pop. Pipeline registers hold through integrated clock gates
+(``clock_gate``), one gate for 32 to 64 flops, placed beside their flops.
+
+The collector has 16 entries indexed by tag. It gathers the three returned
+counts, takes their minimum and offers the key, the estimate, the hit flag and
+the index to the top, one offer per cycle. A hit always offers. A miss offers
+only when its estimate exceeds the least estimate that the top broadcasts.
+
+Sketch partition
+~~~~~~~~~~~~~~~~
+
+===============  ===============================================================
+Stage            Work
+===============  ===============================================================
+Accept           For each of the 24 queues, count the lanes whose one-hot bank
+                 selects it and compare the count with registered room flags.
+                 A lane is accepted when each of its three queues has room for
+                 every lane requesting it.
+Push             Accepted requests are registered and inserted one cycle
+                 later, so only the decision is in the loop. A request merges
+                 into the newest entry of its word when that entry has no
+                 request from the same lane. Room counts entries, never merges.
+B1               The head is popped when every lane in it has a return credit,
+                 and the macro is read. The match with the word written in the
+                 same cycle is registered for forwarding.
+B2               Read data, or the previous write data when the word matches,
+                 plus the merged increments (0 to 4 per slot), saturated at
+                 65535, written back. Each lane's return is written into one of
+                 its two B3 slots.
+B3 and return    Per row and lane, a round-robin arbiter over the eight banks
+                 drives a registered return port.
+===============  ===============================================================
+
+A bank takes one entry per cycle, so a hot word updates every cycle and the
+read-modify-write never stalls. A credit for each lane's two B3 slots is
+reserved at the pop and freed by the grant of the same cycle, so no return is
+lost or overwritten.
+
+Top
+~~~
+
+The top has a two-entry skid buffer on each tuple stream at the south edge, so
+every tuple port is registered. ``inL_ready`` is the staging flop gated by the
+synchronized core reset, and ``outL_valid`` comes from a flop.
+
+The hot-set table holds ``HOT_ENTRIES`` entries of key, 16-bit estimate and
+valid, with a master CAM and a pipelined minimum tree that broadcasts the least
+estimate to the lanes. Its refresh and replacement rules, and the crossing of
+AHB-Lite accesses into the core, are given in the interface specification.
+
+The two single-cycle loops
+--------------------------
+
+Accept loop
+~~~~~~~~~~~
+
+The accept loop starts at a lane's request flops, crosses into the sketch to
+the accept logic at the centre of its south edge, and returns to the lane's
+clock gate enables. It is timed flat at SS against the 1,176 ps period.
+
+===================================================================  ======
+Segment                                                              ps
+===================================================================  ======
+Lane request flop (SDFHx1 clock to output 80 to 93 ps) and port      125
+buffer
+Lane pin to accept logic, up to 150 um of repeated M4 to M6          110
+Accept logic                                                         200
+Reserve for the ECO                                                  150
+Accept logic back to the lane pins, up to 150 um                     110
+Fanout of the advance to about 700 flops through clock gates         160
+Clock gate enable setup (ICGx1 59 to 63 ps), gate clocked ahead of   100
+its flops
+Uncertainty 35, OCV about 45, skew between lane and sketch up to 50  130
+**Total**                                                            1,085
+===================================================================  ======
+
+The loop leaves 91 ps of slack. It ends at the lane's own registers because the
+L0 skid buffer keeps the accept out of the top. The 50 ps skew between a lane
+and the sketch is tighter than the 100 ps allowed across the hierarchy and is
+planned in the clock tree below.
+
+Bank loop
+~~~~~~~~~
+
+The bank loop is the read, forward, increment and write of one word inside the
+sketch partition. The macro has only a typical Liberty view, so this table is
+an estimate until the macro is characterized at SS.
+
+=================================================================  ======
+Segment                                                            ps
+=================================================================  ======
+Macro clock to read data, 218 typical with a 10% derate            240
+Forward multiplexer                                                35
+Increment and saturate                                             220
+Route and macro write setup                                        90
+Uncertainty, OCV and skew between macro and flops                  110
+**Total (estimate)**                                               695
+=================================================================  ======
+
+The loop leaves 481 ps of slack. If the kit's SS to TT cell delay ratio of
+1.47 applied to the macro, its read would take about 320 ps and the loop about
+775 ps, which still leaves 401 ps.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition is closed on its own against input and output delays derived
+from the accept loop. A partition gets exactly its own segments, each with its
+share of the loop's 45 ps OCV. The lane's request launch gets 131 ps (125 and 6)
+and its accept fanout 272 ps (260 and 12). The sketch gets 440 ps (420 and 20),
+and the ECO revision a further 157 ps (150 and 7). The clock uncertainty of
+35 ps is set on the clock itself. The 50 ps skew and the 91 ps slack are kept
+for flat timing, which is what signs the loop off.
+
+=========  ==================================  =========  ==========================
+Partition  Ports                               Delay      Derivation
+=========  ==================================  =========  ==========================
+Lane       ``req_*`` outputs                   1,010 ps   1,176 - 35 - 131
+Lane       ``accept`` input                    869 ps     1,176 - 35 - 272
+Lane       ``ret_*`` inputs                    300 ps     250 + 50 skew
+Sketch     ``lane*_req_*`` inputs              181 ps     131 + 50 skew
+Sketch     ``lane*_accept`` outputs, base      520 ps     272 + 157 reserve + 91
+Sketch     ``lane*_accept`` outputs, ECO       363 ps     272 + 91
+Sketch     ``lane*_ret_*`` outputs             891 ps     1,176 - 35 - 250
+=========  ==================================  =========  ==========================
+
+The base sketch therefore closes its accept path in 1,176 - 35 - 181 - 520 =
+440 ps, and the ECO revision in 597 ps. The return ports are registered at both
+ends and lie outside the loop. The sketch gets 250 ps for its return flop,
+port buffer and up to 150 um of repeated wire (125 and 110, with 5% OCV), and
+the lane keeps the rest of the period for its collector. Every other partition
+port is registered at both ends and gets an input and an output delay of
+570 ps, half of the period less the uncertainty.
+
+At the top, the tuple ports have 470 ps input and output delays, which leaves
+671 ps between each tuple pin and its staging flop. The AHB-Lite ports have
+1.1 ns, which leaves 1,325 ps in the fabric domain.
+
+Floorplan
+---------
+
+::
+
+   north: AHB-Lite, clocks, resets, scan
+   +--------------------------------------------------------------------+
+   | top strip: hot-set table, AHB-Lite slave, crossings, synchronizers |
+   +--------------------------------------------------------------------+  channel
+   | sketch: 24 macros in one row along its north edge, bank logic      |
+   | below them, queues, accept logic and return arbiters along its     |
+   | south edge                                                         |
+   +--------------------------------------------------------------------+  channel
+   | lane 0      |  | lane 1      |  | lane 2      |  | lane 3          |
+   +--------------------------------------------------------------------+
+   | top strip: edge staging                                            |
+   +--------------------------------------------------------------------+
+   south: tuple pins in lane order
+
+The shuffle fabric abuts the south edge, so the four lanes sit side by side
+above it in lane order, and the sketch sits above the lanes. The top keeps a
+strip along each long edge. Channels between partitions are at most 12 um wide.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+These figures are estimates until the first synthesis, from which the outline
+is derived again. The flow rounds the widths to the placement grid.
+
+===============  ==============  ============  ============  ==============
+Region           Core area       Utilization   Shape         Basis
+===============  ==============  ============  ============  ==============
+Lane (each)      4,800 um2       56%           86 x 56 um    2,690 um2 of
+                                                             cells
+Sketch           23,000 um2      52%           380 x 61 um   5,620 um2 of
+                                                             macros and
+                                                             6,340 um2 of
+                                                             cells
+Top strips       3,600 um2                     380 x 9.5 um  staging, table,
+                                               in all        slave
+Channels         11,140 um2                    12 um wide    2 across, 3
+                                                             between lanes
+===============  ==============  ============  ============  ==============
+
+Utilization counts macros as well as cells. The sketch's 11,000 to 13,000 scan
+flops alone take 4,000 to 4,800 um2, which sets its size. They were counted
+with queues of 8 entries, and the 5 entries chosen below remove about 2,400. The lane row sets the
+width, since four lanes of 86 um and three channels give 380 um. The height is the
+two strips, the sketch, the lane row and two channels, 9.5 + 61 + 56 + 24 =
+150 um. The outline is about 380 x 150 um, a ratio of 2.5 to 1, and its
+57,000 um2 match the 56,940 um2 of the regions above.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+All 832 tuple pins sit on the south edge and the AHB-Lite, clock, reset and
+scan pins on the north edge, in the order given in the pin order document. Each
+lane's group of pins lies below that lane.
+
+The 24 macros (``fakeregfile_64x64``, 8.36 x 28 um) stand in one row along the
+sketch's north edge, about 201 um of macro width with their signal pins on the
+left edge on M4. Each pair of macros faces one column of bank logic that serves both. The
+sketch's south edge is kept free of macros because the request and return
+buses cross there. Each lane's request and return pins sit on its north edge
+directly below the matching sketch pins, so a crossing is a straight vertical
+wire across the channel, and the long run is horizontal inside the sketch.
+Top signals cross the partitions on M7 only.
+
+Repeater spacing
+~~~~~~~~~~~~~~~~
+
+The requests of lanes 0 and 3 travel up to 150 um inside the sketch to the
+accept logic at its centre, and the accept returns the same way. A wire's
+resistance and capacitance per unit length, and the delay they give, grow as
+R'C'l\ :sup:`2` ("On-Chip Data Communication", Schinkel, chapter 2, sections
+2.4 and 2.5). Repeaters break such a run into shorter segments (same chapter,
+section 2.3.2). At these dimensions the effective
+copper resistivity is well above its bulk value ("Interconnect Modeling and
+Analysis in the Nanometer Era", Banerjee et al., section I.1), and repeaters
+placed at regular intervals trade a small delay penalty for much less power
+(same paper, section I.3.b).
+
+The project assumes the following wire and repeater figures. The wire figures
+are the per-layer resistance and capacitance that OpenROAD-flow-scripts sets
+for ASAP7, with resistance raised by 29% from 25 C to 100 C (copper, 0.39% per
+kelvin). The repeater figures are from the kit's RVT Liberty at SS.
+
+==========================================  ====================
+Assumption                                  Value
+==========================================  ====================
+M4 and M5 resistance at 100 C               26 ohm/um
+M6 resistance at 100 C                      15.3 ohm/um
+M4 to M6 capacitance                        0.19 fF/um
+``BUFx6f`` drive resistance                 1.08 kohm
+``BUFx6f`` delay into one repeater input    24 ps
+``BUFx6f`` input capacitance                1.12 fF
+==========================================  ====================
+
+A segment of length l driven by a repeater takes
+t = t0 + Rd c l + 0.38 r c l\ :sup:`2` + r l Cin,
+where t0 is the repeater's delay into the next repeater's input without wire,
+and the last two terms are the distributed wire delay and the wire resistance
+into the next input. Delay per unit length is least at
+l = sqrt(t0 / (0.38 r c)), which gives 113 um on M4 and M5 and 154 um on M6.
+
+A run of up to 150 um is therefore about one optimal segment long. On M4 it
+takes about 101 ps unrepeated and 104 ps with one repeater at its middle, both
+within the 110 ps of the loop table, and the repeater buys a faster edge rather
+than delay. Repeater insertion is set to this spacing, so it places at most one
+repeater in each request or accept run and none in the channel crossing, which
+also keeps the repeater power low.
+
+Power grid
+----------
+
+The partitions have M1 and M2 rails and M5 and M6 straps, with their supply
+pins on M6. The top has its own rails and straps in its strips, M7 straps that
+join the partition pins, and an M8 and M9 mesh fed from modelled bumps.
+
+Static IR drop is limited to 3% of 0.63 V per rail. Because the drops of the
+levels add along a path, the limit is divided into 2.0% (12.6 mV) for the top from
+the bumps to the partition pins and 1.0% (6.3 mV) for each partition from its
+pins to its cells. IR analysis adds 1.2 mW for each macro, 28.8 mW or 46 mA for
+the 24 macros, all in the sketch's north row. The sketch's M5 and M6 straps are
+therefore densest over the macro row, and the top's M7 straps land on the
+sketch pins above it.
+
+Clock tree
+----------
+
+``core_clk`` enters near the middle of the north edge. Each partition builds its
+own tree to one insertion delay, set by the sketch as the larger partition.
+The lanes are built to that delay within 20 ps. The top tree reaches the five
+partition clock pins within 20 ps of each other and balances its own flops
+against the partition insertion delay. That leaves 10 ps of the 50 ps between a
+lane and the sketch for OCV on the trees, and keeps the skew across the
+hierarchy, measured flat, within 100 ps. Macro clock pins are taken off the
+macro tree and hung on the register tree. ``fabric_clk`` stays in the north
+strip.
+
+Scan
+----
+
+Scan flops replace plain flops after synthesis, chains are stitched by
+location, and no chain crosses a partition or a clock domain. Shift runs at
+100 MHz. The synchronizer flops of the two resets are the only flops outside
+the chains.
+
+==================  ========================  ===============
+Chain ports         Domain                    Chains
+==================  ========================  ===============
+0 and 1             Lane 0                    2
+2 and 3             Lane 1                    2
+4 and 5             Lane 2                    2
+6 and 7             Lane 3                    2
+8 to 15             Sketch                    8
+16 and 17           Top, core domain          2
+18                  Top, fabric domain        1
+==================  ========================  ===============
+
+Queue depth
+-----------
+
+The reference model sets the depth of the 24 request queues as the least depth
+from 4 to 8 that keeps 3.7 tuples per cycle on both workloads, with two return
+slots per bank and lane. The run record "Queue depth from the cycle model"
+gives the runs. The depth is 5 entries.
+
+=====  ===============  ===============
+Depth  Uniform keys     Zipf-1.0 keys
+=====  ===============  ===============
+4      3.34 to 3.36     3.22 to 3.24
+5      3.79 to 3.81     3.72 to 3.73
+6      3.94             3.91
+8      3.97             3.95 to 3.96
+=====  ===============  ===============
+
+The figures are tuples per cycle from the model, over two seeds. Depth 5 rests
+on one timing detail. A return credit that the arbiter frees in a cycle can be
+taken by a pop in the same cycle. If the RTL takes a freed credit one cycle
+later, the model gives 3.67 on Zipf keys at depth 5, and the depth must then
+be 6. The ``PARAMETERS`` register reports the depth in use, and the testbench's
+sustained workload runs give the RTL figures.
+
+ECO
+---
+
+The base revision ships without the fairness change. In the ECO revision, when
+not every requesting lane fits, a lane refused in the previous cycle is
+accepted first. It adds four flops and about 120 gates to the accept logic and
+uses the 150 ps reserved for it in the accept loop. It is an RTL patch applied
+to a copy and a script on the routed sketch database. The lanes, the top and
+the clock tree stay frozen, at most 400 cells are added or moved in the
+sketch, and the new flops join existing clock leaves and scan chains. Both
+revisions are signed off with both loops meeting setup in flat timing.
