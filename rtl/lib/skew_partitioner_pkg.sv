@@ -3,7 +3,7 @@
 package skew_partitioner_pkg;
 
   // Sizes
-  localparam int HOT_ENTRIES = 32;
+  localparam int HOT_ENTRIES = 16;
   localparam int HOT_INDEX_BITS = 6;
   localparam int QUEUE_DEPTH = 5;
   localparam int LANES = 4;
