@@ -74,6 +74,16 @@ module lane_collector
     end
   end
 
+  // Each row returns a tag once
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int r = 0; r < ROWS; r++) begin
+        assert (!(return_valid[r] && entry_returned[return_tag[r*TAG_BITS +: TAG_BITS]][r]))
+          else $error("row %0d returned tag %0d twice", r, return_tag[r*TAG_BITS +: TAG_BITS]);
+      end
+    end
+  end
+
   // Store tuple fields and counts
   always_ff @(posedge clk) begin
     for (int e = 0; e < TAGS; e++) begin

@@ -182,6 +182,16 @@ module bank_pipeline
     assign return_count[lane] = held_count[read_pointer[lane]];
   end
 
+  // No return slot is written while full
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(lane_valid[lane] && fill[lane] == 2'd2 && !return_grant[lane]))
+          else $error("return slot of lane %0d written while full", lane);
+      end
+    end
+  end
+
   assign busy = write_valid;
 
 endmodule
