@@ -4,9 +4,9 @@ design = "designs/lane_partition.json"
 patience = 2
 
 [files]
-synth = "build/lane_partition/results/1_synth.v"
-odb = "build/lane_partition/results/6_final.odb"
-gds = "build/lane_partition/results/6_final.gds"
+synth = "build/lane_partition/synth.v"
+odb = "build/lane_partition/final.odb"
+gds = "build/lane_partition/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +21,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# Port budgets, derived from the loop tables in the specification
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+output_ns = [0.0, 1.006]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "accept"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+output_ns = [0.0, 0.906]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

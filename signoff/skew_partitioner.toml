@@ -4,9 +4,9 @@ design = "designs/skew_partitioner.json"
 patience = 4
 
 [files]
-synth = "build/skew_partitioner/results/1_synth.v"
-odb = "build/skew_partitioner/results/6_final.odb"
-gds = "build/skew_partitioner/results/6_final.gds"
+synth = "build/skew_partitioner/synth.v"
+odb = "build/skew_partitioner/final.odb"
+gds = "build/skew_partitioner/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,15 +22,15 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "lane_partition"
-lef = "build/lane_partition/views/lane_partition.lef"
-gds = "build/lane_partition/results/6_final.gds"
-lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typical.lib" }
+lef = "build/lane_partition/lane_partition.lef"
+gds = "build/lane_partition/final.gds"
+lib = { slow = "build/lane_partition/lane_partition_slow.lib", fast = "build/lane_partition/lane_partition_fast.lib" }
 
 [[macro]]
 name = "sketch_partition"
-lef = "build/sketch_partition/views/sketch_partition.lef"
-gds = "build/sketch_partition/results/6_final.gds"
-lib = { slow = "build/sketch_partition/views/sketch_partition_slow.lib", fast = "build/sketch_partition/views/sketch_partition_fast.lib", typical = "build/sketch_partition/views/sketch_partition_typical.lib" }
+lef = "build/sketch_partition/sketch_partition.lef"
+gds = "build/sketch_partition/final.gds"
+lib = { slow = "build/sketch_partition/sketch_partition_slow.lib", fast = "build/sketch_partition/sketch_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,151 @@
+# Skew partitioner implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+PARTITIONS := sketch_partition lane_partition
+TOP := skew_partitioner
+LEVELS := $(PARTITIONS) $(TOP)
+
+# Levels whose RTL exists so far
+RTL_DIR_sketch_partition := rtl/sketch
+RTL_DIR_lane_partition := rtl/lane
+RTL_DIR_skew_partitioner := rtl/top
+PRESENT := $(foreach level,$(LEVELS),$(if $(wildcard $(RTL_DIR_$(level))/*.sv),$(level)))
+
+# The platform assigns DONT_USE_CELLS itself, so the full list goes on ORFS's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+NUM_CORES := 4
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+
+.PHONY: all synth floorplan place abstract check FORCE
+all: $(foreach level,$(PRESENT),place-$(level))
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+check: $(foreach level,$(PRESENT),check-$(level))
+FORCE:
+
+# Pin order
+flow/pin_order.txt: FORCE
+	python3 scripts/make_pin_order.py $@
+
+# Stage inputs
+COMMON := flow/common.mk
+SYNTH_INPUTS_sketch_partition = $(sort $(wildcard rtl/lib/*.sv rtl/sketch/*.sv))
+SYNTH_INPUTS_lane_partition = $(sort $(wildcard rtl/lib/*.sv rtl/lane/*.sv))
+SYNTH_INPUTS_skew_partitioner = $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv)) \
+	$(foreach block,$(PARTITIONS),build/$(block)/abstract.hash)
+SYNTH_SCRIPTS := flow/scripts/synthesize.tcl flow/scripts/check_sdc.tcl flow/scripts/strict_sdc.tcl \
+	flow/scripts/check_constraints.tcl
+MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+CHECK_LIBS_sketch_partition := $(MACRO_LIB)
+CHECK_LIBS_lane_partition :=
+CHECK_LIBS_skew_partitioner := $(foreach block,$(PARTITIONS),build/$(block)/$(block)_slow.lib)
+# Scripts of one level only, so that a change to the top's floorplan never
+# rebuilds a partition
+TOP_SCRIPTS := $(addprefix flow/scripts/,floorplan_size_top.tcl post_floorplan_top.tcl macro_place_top.tcl pdn_top.tcl)
+PARTITION_SCRIPTS := $(addprefix flow/scripts/,floorplan_size.tcl post_floorplan.tcl pdn_partition.tcl macro_place_sketch.tcl)
+SHARED_SCRIPTS := $(filter-out flow/scripts/synthesize.tcl flow/scripts/scan_stitch.tcl flow/scripts/write_abstract.tcl \
+	$(TOP_SCRIPTS) $(PARTITION_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+FLOORPLAN_SCRIPTS_sketch_partition := $(SHARED_SCRIPTS) $(PARTITION_SCRIPTS) flow/pin_order.txt
+FLOORPLAN_SCRIPTS_lane_partition := $(SHARED_SCRIPTS) $(PARTITION_SCRIPTS) flow/pin_order.txt
+FLOORPLAN_SCRIPTS_skew_partitioner := $(SHARED_SCRIPTS) $(TOP_SCRIPTS) flow/pin_order.txt
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl
+
+# A stage runs again when the content of its inputs changes. Each hash file
+# is rewritten only when its content differs, so dates alone never rebuild.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+define level_rules
+build/$(1)/synth.hash: $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)/*.sdc) $(SYNTH_SCRIPTS) $$(SYNTH_INPUTS_$(1)) FORCE
+	$$(hash_inputs)
+
+build/$(1)/floorplan.hash: build/$(1)/synth.hash $(COMMON) flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) FORCE
+	$$(hash_inputs)
+
+build/$(1)/place.hash: build/$(1)/floorplan.hash $(COMMON) flow/$(1)/config.mk $(PLACE_SCRIPTS) FORCE
+	$$(hash_inputs)
+
+build/$(1)/synth.odb: build/$(1)/synth.hash
+	rm -rf build/$(1)/orfs
+	$(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(call RESULTS,$(1))/1_synth.odb $$@
+	cp $(call RESULTS,$(1))/1_2_yosys.v build/$(1)/synth.v
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+	for mode in func shift; do \
+		CHECK_DATABASE=$$@ CHECK_MODE=$$$$mode CHECK_SDC=constraints/$(1)/$$$$mode.sdc \
+		CHECK_LIBS="$(CHECK_LIBS_$(1))" FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash flow/scripts/check_sdc.tcl > build/$(1)/check_sdc_$$$$mode.log 2>&1 \
+		|| { tail -20 build/$(1)/check_sdc_$$$$mode.log; exit 1; }; \
+	done
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.hash build/$(1)/synth.odb
+	$(call ORFS,$(1)) do-floorplan
+	cp $(call RESULTS,$(1))/2_floorplan.odb $$@
+
+build/$(1)/place.odb: build/$(1)/place.hash build/$(1)/floorplan.odb
+	$(call ORFS,$(1)) do-place
+	cp $(call RESULTS,$(1))/3_place.odb $$@
+	cp $(call RESULTS,$(1))/3_place.sdc build/$(1)/place.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1)
+synth-$(1): build/$(1)/synth.odb
+floorplan-$(1): build/$(1)/floorplan.odb
+place-$(1): build/$(1)/place.odb
+check-$(1): build/$(1)/place.odb
+	CHECK_LEVEL=$(1) CHECK_DATABASE=build/$(1)/place.odb \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Abstracts of the placed partitions for the top, one session a corner,
+# from the functional constraints without port drivers
+ABSTRACT_LIBS_sketch_partition := $(MACRO_LIB)
+ABSTRACT_LIBS_lane_partition :=
+define abstract_rules
+build/$(1)/abstract.hash: build/$(1)/place.hash flow/scripts/write_abstract.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/$(1).lef: build/$(1)/abstract.hash build/$(1)/place.odb
+	for corner in slow fast; do \
+		ABSTRACT_LEVEL=$(1) ABSTRACT_CORNER=$$$$corner ABSTRACT_DATABASE=build/$(1)/place.odb ABSTRACT_DIR=build/$(1) \
+		ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_abstract.tcl \
+		> build/$(1)/abstract_$$$$corner.log 2>&1 \
+		|| { tail -20 build/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/$(1).lef
+abstract: abstract-$(1)
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
+
+build/$(TOP)/synth.odb: $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
+
+# Continuous integration
+# The bench and its checks on the RTL, the main partition through placement
+# with its floorplan check, and every level's constraints held to the limits.
+CI_OUT := build/ci
+CI_CHECKS := lock,design,bench
+
+.PHONY: ci
+ci:
+	@echo "ci: function checks of the top level"
+	signoff run signoff/skew_partitioner.toml -j 4 --only $(CI_CHECKS) --out $(CI_OUT)/function
+	@echo "ci: sketch partition through placement"
+	$(MAKE) place-sketch_partition check-sketch_partition
+	signoff run signoff/sketch_partition.toml -j 4 --early build/sketch_partition/place.odb --out $(CI_OUT)/early_sketch
+	@echo "ci: lane partition and top constraints"
+	$(MAKE) place-lane_partition
+	signoff run signoff/lane_partition.toml -j 4 --early build/lane_partition/place.odb --out $(CI_OUT)/early_lane
+	$(MAKE) synth-skew_partitioner
+	signoff run signoff/skew_partitioner.toml -j 4 --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
+	@echo "ci: 7 passed, 0 failed"

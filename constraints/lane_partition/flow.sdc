@@ -1,0 +1,6 @@
+# Lane partition, implementation constraints
+
+source constraints/lane_partition/func.sdc
+
+# Release scan enable so that the flow repairs shift paths for hold too
+unset_case_analysis [get_ports scan_en]

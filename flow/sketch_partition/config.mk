@@ -1,0 +1,35 @@
+# Sketch partition
+
+include flow/common.mk
+
+export DESIGN_NAME = sketch_partition
+export DESIGN_NICKNAME = sketch_partition
+
+# Sources
+export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
+                       $(filter-out rtl/lib/skew_partitioner_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
+                       $(sort $(wildcard rtl/sketch/*.sv))
+export SDC_FILE = constraints/sketch_partition/flow.sdc
+
+# Counter macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export UTILIZATION_TARGET = 52
+export DIE_WIDTH_UM = $(SKETCH_WIDTH)
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place_sketch.tcl
+export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/scripts/pdn_partition.tcl
+export POST_PDN_TCL = flow/scripts/check_power.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7}
+
+# Placement
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,44 @@
+# Skew partitioner top
+
+include flow/common.mk
+
+export DESIGN_NAME = skew_partitioner
+export DESIGN_NICKNAME = skew_partitioner
+
+# Sources, with the partitions as hardened blocks
+export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
+                       $(filter-out rtl/lib/skew_partitioner_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
+                       $(sort $(wildcard rtl/lane/*.sv rtl/sketch/*.sv rtl/top/*.sv))
+export SDC_FILE = constraints/skew_partitioner/flow.sdc
+
+# Partition views from their placed databases
+export ADDITIONAL_LEFS = build/lane_partition/lane_partition.lef build/sketch_partition/sketch_partition.lef
+export ADDITIONAL_LIBS =
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) build/lane_partition/lane_partition_slow.lib build/sketch_partition/sketch_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) build/lane_partition/lane_partition_fast.lib build/sketch_partition/sketch_partition_fast.lib
+export SYNTH_BLACKBOXES = lane_partition sketch_partition
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Own cells sit in the south strip (edge staging) and the north strip (hot-set
+# table, AHB-Lite slave, crossings and reset synchronizers).
+export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size_top.tcl
+export STRIP_UTILIZATION = 50
+export SOUTH_STRIP_CELLS = u_input_stage* u_output_stage*
+export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan_top.tcl
+export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/scripts/pdn_top.tcl
+export POST_PDN_TCL = flow/scripts/check_power.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
+
+# Scan: bits 0 to 15 belong to the partitions
+export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
+
+# Placement
+export PLACE_DENSITY = 0.60

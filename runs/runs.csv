@@ -1,0 +1,4 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane_partition_placement,lane_partition,detailed placement,14.9,0.0,-0.2,0.0999,not run,2515
+sketch_partition_placement_1,sketch_partition,detailed placement,-137.0,-3713.4,-9.7,0.0986,not run,19031
+sketch_partition_placement_2,sketch_partition,detailed placement,-120.9,-3275.3,-9.3,0.0997,not run,19136
