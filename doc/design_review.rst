@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. Cases 1 to 9 come from that
-review. Cases 10 to 12 were found by a second reading of the fixed plan. Each
-fault was fixed in the plan, and no requirement was eased. Tests are bench
+review. Cases 10 to 12 were found by a second reading of the fixed plan, and
+case 13 by the testbench. Each fault was fixed in the plan, and no requirement
+was eased. Tests are bench
 runs named by their ``test=`` plusarg.
 
 .. list-table::
@@ -133,3 +134,16 @@ runs named by their ``test=`` plusarg.
      - Every offset in all four lanes is cleared in the cycle a new width takes
        effect, and an offset wraps to 0 when offset + 1 >= width.
      - ``test=group_width``
+   * - 13
+     - The plan's rule that every AHB-Lite access meeting a core reset ends with
+       ERROR and is never executed cannot hold for a write that the core
+       executed just before the reset arrived. The core wrote SPLITTER[30] and
+       returned the acknowledge, the slave saw the core-in-reset flag first and
+       answered ERROR, and the register read back the new value.
+     - High
+     - The acknowledge returns with a status bit held stable beside it, set
+       when the core executes the access and cleared when a reset realigns the
+       acknowledge over an access that was not executed. The slave waits for
+       the acknowledge and answers from the status, so ERROR means exactly not
+       executed, then or later, and OKAY means executed.
+     - ``test=reset_core``

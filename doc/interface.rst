@@ -229,18 +229,21 @@ applies offers by these rules:
 * Any other miss is a candidate for replacement. At most one replacement is
   made per cycle, chosen round-robin over the lanes among the candidates of
   that cycle. The other candidates are dropped.
-* A replacement takes the entry with the least estimate, and only when the
-  offered estimate exceeds that entry's current stored estimate (an invalid
-  entry counts as 0). The new key is stored as valid with the offered
-  estimate.
-* The least entry is found by a pipelined minimum tree. Entries written within
-  the tree's latency are excluded from the choice, so two replacements close
-  together never take the same entry.
+* A replacement takes the empty entry with the lowest index. When no entry is
+  empty, it takes the entry with the least estimate, and only when the
+  offered estimate exceeds that entry's current stored estimate. The new key
+  is stored as valid with the offered estimate.
+* The least entry is found by a pipelined minimum tree, whose choice lags the
+  table by two cycles. When that entry was written (replaced, or refreshed to
+  a larger estimate) within those two cycles, no replacement is made and the
+  candidate is dropped. Two replacements close together therefore never take
+  the same entry.
 
 It follows that an entry's estimate never falls while it holds a key, and the
 least entry is replaced only by a larger estimate. From an empty table,
 ``HOT_ENTRIES`` distinct keys whose estimates qualify fill every entry, each
-once. Ties for the least estimate are broken in any order.
+once, even when they are offered on consecutive cycles. Ties for the least
+estimate are broken in any order.
 
 Once traffic has stopped, a further single tuple of a key held in the table
 refreshes its entry to exactly that key's estimate, the least of its three
@@ -290,7 +293,9 @@ Two CLEAR writes                             A CLEAR write while a clear runs is
                                              next reads idle, the table is empty and every counter is zero.
 Table read-back during traffic               Each read returns the word as it stood in one cycle during the
                                              access.
-AHB-Lite access meeting a core reset         Ends with ERROR and is never executed, then or later.
+AHB-Lite access meeting a core reset         Ends with OKAY when the core executed it before the reset reached
+                                             the core, and its effect is kept. Otherwise it ends with ERROR and
+                                             is never executed, then or later.
 Fabric reset in mid-access                   The access may or may not be executed in the core (free).
 ===========================================  ==================================================================
 
@@ -380,8 +385,9 @@ Reset             Effect
 ================  ========================================================================
 ``core_rst_n``    Discards every tuple inside the block. Empties the table and the lane
                   copies, clears every offset and sets the group width to 1. Leaves the
-                  splitters as they were. Starts a clear when it ends. Accesses of the
-                  AHB-Lite slave that meet it end with ERROR.
+                  splitters as they were. Starts a clear when it ends. An AHB-Lite
+                  access that meets it ends with ERROR unless the core executed it
+                  before the reset reached the core.
 ``fabric_rst_n``  Returns the AHB-Lite slave to idle. The core, its registers and the
                   tuple streams are not affected.
 Both              Both effects. After both have ended, an access can still meet the end
@@ -423,11 +429,23 @@ the first cycle and ``outL_ready`` is high.
 AHB-Lite handshake after a reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave sees the core reset through a synchronized flag. A legal access that
-is pending when the flag rises, or that starts while it is high, ends with the
-two-cycle ERROR response and is never executed. The flag falls at most 8
-``fabric_clk`` cycles after ``core_rst_n`` rises. An access that starts before
-then ends with ERROR, and the first access after it is executed normally.
+The slave sees the core reset through a synchronized flag. A legal access
+that starts while the flag is high ends at once with the two-cycle ERROR
+response and is never executed. The flag falls at most 8 ``fabric_clk``
+cycles after ``core_rst_n`` rises, and the first access after it is executed
+normally.
+
+An access that has already crossed into the core waits for the acknowledge,
+which the core returns either by executing the access or, when a reset
+reaches it first, by realigning to the request without executing it. The
+acknowledge carries a status, so the access ends with OKAY when the core
+executed it and with ERROR when it did not. A legal access whose address
+phase comes after ``core_rst_n`` falls and before the flag falls always ends
+with ERROR. An access in progress when ``core_rst_n`` falls can end either
+way, depending on the phase of the reset, and a write that ends with OKAY
+keeps its effect. For example, a write that the core executed just before
+the reset reached it ends with OKAY, even though the flag rises before the
+response, and its register reads back the new value.
 
 A fabric reset alone leaves the core running. An access in progress when
 ``fabric_rst_n`` falls may or may not be executed in the core (free), and its

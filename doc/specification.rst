@@ -121,7 +121,8 @@ Reset                          What it must cover                               
                                loaded after the last toggle. Margin of 3.
 ``core_rst_n``, fabric side    Synchronizer of the core-in-reset flag (2 and     6 ``fabric_clk``
                                1 for sampling), then the two-cycle ERROR
-                               response of a pending access, and 1 of margin.
+                               response of an access refused by the flag, and
+                               1 of margin.
 ``fabric_rst_n``, fabric side  One edge to reset the slave and its request       4 ``fabric_clk``
                                toggle. Four cycles (10 ns) also cover the 8
                                core cycles (9.4 ns) below.
@@ -214,8 +215,24 @@ synchronized core reset, and ``outL_valid`` comes from a flop.
 
 The hot-set table holds ``HOT_ENTRIES`` entries of key, 16-bit estimate and
 valid, with a master CAM and a pipelined minimum tree that broadcasts the least
-estimate to the lanes. Its refresh and replacement rules, and the crossing of
-AHB-Lite accesses into the core, are given in the interface specification.
+estimate to the lanes. A replacement takes the first empty entry, found in one
+cycle from the valid bits. Only a full table uses the tree, whose choice lags
+the table by two cycles, so its least entry is skipped when it was written
+within that time. Each replacement is broadcast to the lanes from the same
+signals that write the entry. Its refresh and replacement rules are given in
+the interface specification.
+
+An AHB-Lite access crosses into the core by a request toggle, with its address
+and data held stable, and returns by an acknowledge toggle, with the read data
+and a status bit held stable beside it. The core sets the status when it
+executes an access, and clears it only when a reset realigns the acknowledge
+over an access that was not executed. Neither reset clears it otherwise. The
+slave waits for the acknowledge even when a core reset arrives and answers
+OKAY or ERROR from the status, because a write that the core executed just
+before the reset could not otherwise be told apart from one that it never
+saw. The slave sends no toggle while it sees the core-in-reset flag or while
+an acknowledge is outstanding. The responses that follow are given in the
+interface specification.
 
 The two single-cycle loops
 --------------------------

@@ -1050,10 +1050,12 @@ module skew_partitioner_tb;
         fail($sformatf("legal access to 0x%03h took %0d wait states, expected %0d to %0d", request.address,
                        response.wait_states, MINIMUM_WAIT_STATES, limit));
       end
-      // Pending while the core-reset flag was surely up
+      // Started while the core-reset flag was surely up
+      // An access already pending when the flag rises may end OKAY, because
+      // the core executed it; the read-back checks hold its effect.
       if (response.start_time <= release_time
-          && response.end_time >= core_reset_assert_time + 3 * FABRIC_PERIOD_NS) begin
-        fail($sformatf("access to 0x%03h pending across a core reset ended with OKAY", request.address));
+          && response.start_time >= core_reset_assert_time + 3 * FABRIC_PERIOD_NS) begin
+        fail($sformatf("access to 0x%03h started during a core reset ended with OKAY", request.address));
       end
     end
     if (response.error && response.error_cycles != 2) begin

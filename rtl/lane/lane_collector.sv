@@ -31,6 +31,12 @@ module lane_collector
   logic [COUNT_BITS-1:0]     entry_count [TAGS][ROWS];
   logic [TAGS-1:0]           entry_busy;
   logic [TAGS-1:0]           entry_complete;
+  logic [TAG_BITS-1:0]       oldest_tag;
+  logic [TAGS-1:0]           oldest_onward;
+  logic [TAGS-1:0]           complete_onward;
+  logic                      onward_found;
+  logic [TAG_BITS-1:0]       onward_tag;
+  logic [TAG_BITS-1:0]       wrapped_tag;
   logic                      select_found;
   logic [TAG_BITS-1:0]       select_tag;
   logic [TAGS-1:0]           select_release;
@@ -100,15 +106,45 @@ module lane_collector
     end
   end
 
-  // Select the lowest complete tag
+  // Track the oldest tag, the one after the last loaded
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_tag <= '0;
+    end else if (load_valid) begin
+      oldest_tag <= load_tag + TAG_BITS'(1);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < TAGS; e++) begin
+      oldest_onward[e] = (TAG_BITS'(e) >= oldest_tag);
+    end
+  end
+
+  assign complete_onward = entry_complete & oldest_onward;
+
+  // Select the oldest complete tag
+  // Tags are issued in order, so the lane waits for the oldest one. Taking the
+  // lowest index instead would hold it behind newer tags once the tags wrap.
   lane_priority_encoder #(
     .WIDTH      (TAGS),
     .INDEX_BITS (TAG_BITS)
-  ) u_select (
+  ) u_select_onward (
+    .request (complete_onward),
+    .found   (onward_found),
+    .index   (onward_tag)
+  );
+
+  lane_priority_encoder #(
+    .WIDTH      (TAGS),
+    .INDEX_BITS (TAG_BITS)
+  ) u_select_wrapped (
     .request (entry_complete),
     .found   (select_found),
-    .index   (select_tag)
+    .index   (wrapped_tag)
   );
+
+  assign select_tag = onward_found ? onward_tag : wrapped_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin

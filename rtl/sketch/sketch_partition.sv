@@ -63,6 +63,7 @@ module sketch_partition
   logic [LANES-1:0][ROWS-1:0][1:0]               request_slot;
   logic [LANES-1:0][TAG_BITS-1:0]                request_tag;
   logic [LANES-1:0]                              accept;
+  logic                                          clear_hold_registered;
   logic [QUEUES-1:0][FREE_BITS-1:0]              queue_free;
 
   logic [LANES-1:0]                              push_valid;
@@ -107,8 +108,19 @@ module sketch_partition
   assign request_tag[2] = lane2_req_tag;
   assign request_tag[3] = lane3_req_tag;
 
+  // Register the clear hold
+  // The hold arrives from a top flop across the channel, so it is taken into
+  // a flop here to keep it off the accept loop.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      clear_hold_registered <= 1'b1;
+    end else begin
+      clear_hold_registered <= clear_hold;
+    end
+  end
+
   // Accept
-  assign hold = clear_hold | clear_write | ~reset_n;
+  assign hold = clear_hold_registered | clear_write | ~reset_n;
 
   accept_logic u_accept_logic (
     .clk          (core_clk),
@@ -259,7 +271,7 @@ module sketch_partition
   clear_control u_clear_control (
     .clk           (core_clk),
     .rst_n         (reset_n),
-    .clear_hold    (clear_hold),
+    .clear_hold    (clear_hold_registered),
     .sketch_empty  (sketch_empty),
     .clear_write   (clear_write),
     .clear_address (clear_address),

@@ -17,6 +17,7 @@ module ahb_slave
   output logic [31:0] ahb_hrdata,
   input  logic        core_in_reset,
   input  logic        acknowledge_toggle,
+  input  logic        core_executed,
   input  logic [31:0] core_read_data,
   output logic        request_toggle,
   output logic [11:0] request_address,
@@ -64,7 +65,7 @@ module ahb_slave
     .q   (acknowledge_synchronized)
   );
 
-  // One more stage, so the acknowledge is never seen before a core reset that it follows
+  // One more stage gives the held read data and status a further cycle to settle
   always_ff @(posedge clk) begin
     acknowledge_seen <= acknowledge_synchronized;
   end
@@ -116,11 +117,14 @@ module ahb_slave
             state <= PENDING;
           end
         end
+        // A core reset ends the wait by realignment, and the status tells whether the core executed it
         WAIT_ACKNOWLEDGE: begin
-          if (core_reset_seen) begin
-            state <= ERROR_FIRST;
-          end else if (acknowledge_seen == request_toggle) begin
-            state <= DONE;
+          if (acknowledge_seen == request_toggle) begin
+            if (core_executed) begin
+              state <= DONE;
+            end else begin
+              state <= ERROR_FIRST;
+            end
           end
         end
         ERROR_FIRST: begin
@@ -144,9 +148,9 @@ module ahb_slave
     end
   end
 
-  // Read data is stable once the acknowledge is seen
+  // Read data and status are stable once the acknowledge is seen
   always_ff @(posedge clk) begin
-    if (state == WAIT_ACKNOWLEDGE && !core_reset_seen && acknowledge_seen == request_toggle) begin
+    if (state == WAIT_ACKNOWLEDGE && acknowledge_seen == request_toggle && core_executed) begin
       ahb_hrdata <= core_read_data;
     end
   end

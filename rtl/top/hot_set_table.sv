@@ -27,11 +27,9 @@ module hot_set_table
   logic                                   flush;
   logic [HOT_INDEX_BITS-1:0]              least_index;
 
-  // Replacements written at the two most recent edges
+  // Replacement written at the most recent edge
   logic                                   last_valid;
   logic [HOT_INDEX_BITS-1:0]              last_index;
-  logic                                   earlier_valid;
-  logic [HOT_INDEX_BITS-1:0]              earlier_index;
 
   // Lookup stage
   logic [HOT_ENTRIES-1:0][KEY_BITS:0]     tagged_key;
@@ -106,10 +104,17 @@ module hot_set_table
   logic [HOT_ENTRIES-1:0][COUNT_BITS-1:0] refresh_value;
   logic [HOT_ENTRIES-1:0]                 refresh_write;
   logic [HOT_ENTRIES-1:0]                 replace_write;
+  logic                                   free_found;
+  logic [HOT_INDEX_BITS-1:0]              free_index;
+  logic [COUNT_BITS-1:0]                  least_current;
+  logic                                   least_masked;
+  logic                                   victim_found;
+  logic [HOT_INDEX_BITS-1:0]              victim_index;
   logic [COUNT_BITS-1:0]                  victim_estimate;
-  logic                                   victim_masked;
   logic                                   victim_refreshed;
   logic                                   replace;
+  logic [HOT_ENTRIES-1:0]                 written_last;
+  logic [HOT_ENTRIES-1:0]                 written_earlier;
 
   assign flush = !rst_n || clear;
 
@@ -325,7 +330,19 @@ module hot_set_table
     end
   end
 
-  // Decide the replacement against the victim's current estimate
+  // Find the first empty entry
+  always_comb begin
+    free_found = 1'b0;
+    free_index = '0;
+    for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
+      if (!free_found && !entry_valid[entry]) begin
+        free_found = 1'b1;
+        free_index = HOT_INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  // Current estimate of the least entry
   index_select #(
     .ENTRIES    (HOT_ENTRIES),
     .WIDTH      (COUNT_BITS),
@@ -333,20 +350,32 @@ module hot_set_table
   ) u_victim_select (
     .entries  (current_estimate),
     .index    (least_index),
-    .selected (victim_estimate)
+    .selected (least_current)
   );
 
+  // Choose the victim and decide the replacement
+  // Take the first empty entry ahead of the tree, because the tree names a stale least entry for two
+  // cycles after each write. A replaced entry is valid from the next edge, so the search never repeats it.
   always_comb begin
-    victim_masked = (last_valid && last_index == least_index) || (earlier_valid && earlier_index == least_index);
+    least_masked = 1'b0;
+    for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
+      if ((written_last[entry] || written_earlier[entry]) && least_index == HOT_INDEX_BITS'(entry)) begin
+        least_masked = 1'b1;
+      end
+    end
+    victim_found = free_found || !least_masked;
+    victim_index = free_found ? free_index : least_index;
+    victim_estimate = free_found ? '0 : least_current;
+
     victim_refreshed = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (write_live[lane] && write_index[lane] == least_index) begin
+      if (write_live[lane] && write_index[lane] == victim_index) begin
         victim_refreshed = 1'b1;
       end
     end
-    replace = write_miss && !victim_masked && !victim_refreshed && write_candidate_estimate > victim_estimate;
+    replace = write_miss && victim_found && !victim_refreshed && write_candidate_estimate > victim_estimate;
     for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
-      replace_write[entry] = replace && least_index == HOT_INDEX_BITS'(entry);
+      replace_write[entry] = replace && victim_index == HOT_INDEX_BITS'(entry);
     end
   end
 
@@ -388,25 +417,53 @@ module hot_set_table
     assign entry_key[entry] = key_register;
   end
 
-  // Replacement history for refresh checks and victim masking
+  // Replacement history for refresh checks
   always_ff @(posedge clk) begin
     if (flush) begin
       last_valid <= 1'b0;
-      earlier_valid <= 1'b0;
-      cam_write_valid <= 1'b0;
     end else begin
       last_valid <= replace;
-      earlier_valid <= last_valid;
-      cam_write_valid <= replace;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_index <= least_index;
-    earlier_index <= last_index;
-    if (replace) begin
-      cam_write_index <= least_index;
+    last_index <= victim_index;
+  end
+
+  // Mask entries written while the tree catches up
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      written_last <= '0;
+      written_earlier <= '0;
+    end else begin
+      written_last <= replace_write | refresh_write;
+      written_earlier <= written_last;
+    end
+  end
+
+  // Broadcast exactly the entry write of the same edge
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      cam_write_valid <= 1'b0;
+    end else begin
+      cam_write_valid <= |replace_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|replace_write) begin
+      cam_write_index <= victim_index;
       cam_write_key <= write_candidate_key;
+    end
+  end
+
+  // Every broadcast names an entry that holds its key
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
+      if (rst_n && cam_write_valid && cam_write_index == HOT_INDEX_BITS'(entry)) begin
+        assert (entry_valid[entry] && entry_key[entry] == cam_write_key)
+          else $error("broadcast of entry %0d disagrees with the table", entry);
+      end
     end
   end
 

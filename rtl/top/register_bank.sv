@@ -12,6 +12,7 @@ module register_bank
   input  logic                                   request_write,
   input  logic [31:0]                            request_write_data,
   output logic                                   acknowledge_toggle,
+  output logic                                   response_executed,
   output logic [31:0]                            read_data,
   input  logic                                   clear_busy,
   output logic                                   clear_start,
@@ -31,6 +32,7 @@ module register_bank
   logic                                   fabric_reset_released;
   logic                                   realign;
   logic                                   command_valid;
+  logic                                   command_execute;
   logic [11:0]                            command_address;
   logic                                   command_write;
   logic [31:0]                            command_data;
@@ -67,6 +69,7 @@ module register_bank
 
   // Follow the toggle without executing while either domain is in reset
   assign realign = !rst_n || !fabric_reset_released;
+  assign command_execute = command_valid && !realign;
 
   always_ff @(posedge clk) begin
     if (realign) begin
@@ -79,6 +82,17 @@ module register_bank
       if (command_valid) begin
         acknowledge_toggle <= request_follower;
       end
+    end
+  end
+
+  // Response status, held with the acknowledge
+  // Not reset. It changes only at an edge that changes the acknowledge, by executing the access or by
+  // realigning over it, so it is stable whenever the acknowledge is.
+  always_ff @(posedge clk) begin
+    if (command_execute) begin
+      response_executed <= 1'b1;
+    end else if (realign && acknowledge_toggle != request_seen) begin
+      response_executed <= 1'b0;
     end
   end
 
@@ -96,9 +110,9 @@ module register_bank
   assign table_index = table_offset[HOT_INDEX_BITS+2:3];
   assign is_splitter = command_address < ADDRESS_SPLITTER + 12'(4 * SPLITTERS);
   assign is_table = command_address >= ADDRESS_HOT_TABLE;
-  assign splitter_write = command_valid && command_write && is_splitter;
-  assign group_write = command_valid && command_write && command_address == ADDRESS_GROUP_WIDTH;
-  assign clear_start = command_valid && command_write && command_address == ADDRESS_CLEAR && command_data[0];
+  assign splitter_write = command_execute && command_write && is_splitter;
+  assign group_write = command_execute && command_write && command_address == ADDRESS_GROUP_WIDTH;
+  assign clear_start = command_execute && command_write && command_address == ADDRESS_CLEAR && command_data[0];
 
   // Saturate the group width to 1..32
   always_comb begin
@@ -203,7 +217,7 @@ module register_bank
   end
 
   always_ff @(posedge clk) begin
-    if (command_valid && !command_write) begin
+    if (command_execute && !command_write) begin
       read_data <= read_value;
     end
   end

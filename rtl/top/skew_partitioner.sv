@@ -128,6 +128,7 @@ module skew_partitioner
   logic                                   request_write;
   logic [31:0]                            request_write_data;
   logic                                   acknowledge_toggle;
+  logic                                   core_executed;
   logic [31:0]                            core_read_data;
 
   // Hot-set table read-back
@@ -525,6 +526,7 @@ module skew_partitioner
     .request_write        (request_write),
     .request_write_data   (request_write_data),
     .acknowledge_toggle   (acknowledge_toggle),
+    .response_executed    (core_executed),
     .read_data            (core_read_data),
     .clear_busy           (clear_hold),
     .clear_start          (clear_start),
@@ -554,6 +556,7 @@ module skew_partitioner
     .ahb_hrdata         (ahb_hrdata),
     .core_in_reset      (!core_reset_n),
     .acknowledge_toggle (acknowledge_toggle),
+    .core_executed      (core_executed),
     .core_read_data     (core_read_data),
     .request_toggle     (request_toggle),
     .request_address    (request_address),
