@@ -5,9 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. Cases 1 to 9 come from that
 review. Cases 10 to 12 were found by a second reading of the fixed plan, and
-case 13 by the testbench. Each fault was fixed in the plan, and no requirement
-was eased. Tests are bench
-runs named by their ``test=`` plusarg.
+cases 13 and 14 by the testbench. Each fault was fixed in the plan, and no
+requirement was eased. Tests are bench runs named by their ``test=`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -44,12 +43,13 @@ runs named by their ``test=`` plusarg.
    * - 3
      - After a clear all entries tie. Key A replaces entry 0, and in the next
        cycle key C, using the minimum computed before A was written, evicts A
-       while 31 entries stay empty.
+       while the other entries stay empty.
      - Medium
      - Entries written within the minimum tree's latency are excluded from the
        choice, and a replacement is made only when the offer exceeds the
        victim's current stored estimate.
-     - ``test=hotset`` (32 distinct keys fill the empty table), reference model
+     - ``test=hotset`` (``HOT_ENTRIES`` distinct keys fill the empty table),
+       reference model
    * - 4
      - ``fabric_rst_n`` passed a two-stage synchronizer, so the slave was still
        in reset while driving HREADYOUT high. A write in the first cycle after
@@ -86,8 +86,8 @@ runs named by their ``test=`` plusarg.
      - Only control state is reset. The sketch is sized at about 23,000 um2
        and the outline at about 380 x 150 um, derived again from the first
        synthesis.
-     - First synthesis of ``sketch_partition``, utilization check on the
-       placed partition
+     - First synthesis of ``sketch_partition`` and the utilization check on
+       the placed partition (run "Sketch partition placement", 52.1%)
    * - 8
      - With L1 capturing straight from the top's skid buffer, a refusal also
        stopped the top's pop, so the accept loop ran on to about 200 top flops.
@@ -147,3 +147,14 @@ runs named by their ``test=`` plusarg.
        the acknowledge and answers from the status, so ERROR means exactly not
        executed, then or later, and OKAY means executed.
      - ``test=reset_core``
+   * - 14
+     - The collector released the lowest complete tag first. Tags are issued
+       in order, so once the tag count wrapped, the entry of the lane's next
+       tag waited behind newer complete tags and the lane held on it. The
+       sustained workloads reached only 3.60 tuples per cycle on uniform and
+       3.57 on Zipf-1.0 keys.
+     - High
+     - The collector releases the oldest complete tag first, searching round
+       robin from the tag after the last one issued. The workloads then gave
+       3.808 and 3.749.
+     - ``test=uniform``, ``test=zipf``

@@ -335,7 +335,8 @@ Address              Register        Access  Content
 0x084                CLEAR           WO      Writing 1 to bit 0 starts a clear. Writing 0
                                              does nothing.
 0x088                STATUS          RO      [0] clear busy
-0x08C                PARAMETERS      RO      [7:0] ``HOT_ENTRIES``, [11:8] queue depth
+0x08C                PARAMETERS      RO      [7:0] ``HOT_ENTRIES``, 16 in this design,
+                                             [11:8] queue depth, 5
 0x100 + 8i           HOT_KEY[i]      RO      [31:0] key of entry i, i < ``HOT_ENTRIES``
 0x104 + 8i           HOT_ENTRY[i]    RO      [31] valid, [15:0] estimate of entry i
 ===================  ==============  ======  =================================================

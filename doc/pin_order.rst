@@ -4,8 +4,13 @@ Pin order
 The shuffle fabric abuts the south edge of the block, so every tuple port sits
 there in a fixed order that the fabric matches. The AHB-Lite, clock, reset and
 scan pins sit on the north edge. Positions are numbered from 0 at the west end
-of each edge. The pin placement script places the pins in this order and the
-floorplan check compares the placed design with it.
+of each edge. The flow reads every pin's edge, layer and offset from
+``flow/pin_order.txt``, which ``scripts/make_pin_order.py`` generates from the
+outline settings in ``flow/common.mk``. The pin placement script places the
+pins from that list, and the floorplan check compares the placed design with
+it. The list also holds the pins of the two partitions, so that each lane's
+pins lie directly above the matching top pins and the sketch's request and
+return pins directly above the matching lane pins.
 
 South edge
 ----------
@@ -45,8 +50,12 @@ Lane   Group         Count  Positions
 3      output        110    722 to 831
 =====  ============  =====  ===========
 
-The pins are spread evenly along the edge, so each lane's 208 pins lie within
-its own quarter of the edge, below that lane's partition and its edge staging.
+Each lane's 208 pins sit at a pitch of 0.384 um directly below that lane,
+centred on its 86.4 um slot, and not spread evenly over the edge. Lane L's
+slot starts 6.048 + 97.2 L um from the west corner, after the side strip, and
+its pins run from 3.456 um to 82.944 um into the slot (9.504 + 97.2 L to
+88.992 + 97.2 L um). The lane's own south pins have the same offsets within
+the lane, so a tuple wire runs straight up through the edge staging.
 
 North edge
 ----------
@@ -56,7 +65,8 @@ the top's north strip, which holds the AHB-Lite slave and the reset
 synchronizers. The scan inputs open the group from the west and the scan
 outputs close it in the east. Between them come the scan and reset controls,
 the two clocks with the fabric reset, and the AHB-Lite inputs and outputs, each
-bus from its LSB. The pins are spaced evenly within the group.
+bus from its LSB. The pins sit at a pitch of 0.384 um, centred on the edge,
+from 170.304 um to 219.840 um.
 
 ===========================  =====  ==========
 Pins                         Count  Positions

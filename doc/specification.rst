@@ -49,19 +49,30 @@ latency must be at most 14 cycles port to port.
 Levels and names
 ----------------
 
-Cell counts are estimates until the first synthesis, which also sets
-``HOT_ENTRIES`` (32 planned, 16 to 48 accepted) to bring the total nearest
-115,000 placed cells.
+The sizing parameter is ``HOT_ENTRIES``, the number of hot-set entries (32
+planned, 16 to 48 accepted). It is 16, set after the first synthesis. With 32
+entries the levels came to about 200,000 cells: the sketch's 88,951 in the
+flow's synthesis, and by Yosys estimates about 21,000 for each lane and
+31,000 for the top. Of the accepted values, 16 brings the total nearest the
+planned 115,000. The sketch's size does not depend on ``HOT_ENTRIES``.
 
-================  ==========================  =====================  ==========================================
-Level             Module and instances        Cells (estimate)       Limits
-================  ==========================  =====================  ==========================================
-Top               ``skew_partitioner``        11,000 of its own      ``signoff/skew_partitioner.limits.toml``
-Lane partition    ``lane_partition``,         20,000 each            ``signoff/lane_partition.limits.toml``
-                  ``u_lane0`` to ``u_lane3``
-Sketch partition  ``sketch_partition``,       24,000 and 24 macros   ``signoff/sketch_partition.limits.toml``
-                  ``u_sketch``
-================  ==========================  =====================  ==========================================
+================  ==========================  ====================  ===============================
+Level             Module and instances        Cells planned         Cells from synthesis
+================  ==========================  ====================  ===============================
+Top               ``skew_partitioner``        11,000 of its own     See the run table in ``runs/``
+Lane partition    ``lane_partition``,         20,000 each           13,598 each, of which 4,057
+                  ``u_lane0`` to ``u_lane3``                        flops
+Sketch partition  ``sketch_partition``,       24,000 and 24 macros  88,951, of which 14,761 flops,
+                  ``u_sketch``                                      480 clock gates and 24 macros
+**Total**                                     115,000               143,343 and the top
+================  ==========================  ====================  ===============================
+
+The partition figures are from the flow's synthesis, as recorded in the runs
+"Lane partition placement" and "Sketch partition placement". The lanes and
+the sketch alone exceed the planned total by 28,000 cells. The sketch is 3.7
+times its planned size, while each lane is about two thirds of its plan. The
+design was neither padded nor cut to meet the figure. Each level's limits are
+in ``signoff/NAME.limits.toml``.
 
 Every size comes from the package ``skew_partitioner_pkg``. The hardened
 partitions are instantiated without parameter overrides, so a size is changed
@@ -175,6 +186,11 @@ The collector has 16 entries indexed by tag. It gathers the three returned
 counts, takes their minimum and offers the key, the estimate, the hit flag and
 the index to the top, one offer per cycle. A hit always offers. A miss offers
 only when its estimate exceeds the least estimate that the top broadcasts.
+When several tags are complete, the collector releases the oldest first,
+searching round robin from the tag after the last one issued. Tags are issued
+in order, so the oldest tag is also the next one that the lane issues, and the
+lane holds while its entry is busy. Releasing the lowest tag first would keep
+that entry waiting behind newer tags once the tag count wraps.
 
 Sketch partition
 ~~~~~~~~~~~~~~~~
@@ -205,6 +221,11 @@ A bank takes one entry per cycle, so a hot word updates every cycle and the
 read-modify-write never stalls. A credit for each lane's two B3 slots is
 reserved at the pop and freed by the grant of the same cycle, so no return is
 lost or overwritten.
+
+The sketch registers ``clear_hold`` as it enters, because the hold comes from
+a top flop across the channel and would otherwise join the accept loop. The
+accept is therefore held from one cycle after ``clear_hold`` rises until one
+cycle after it falls.
 
 Top
 ~~~
@@ -290,33 +311,61 @@ The loop leaves 481 ps of slack. If the kit's SS to TT cell delay ratio of
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition is closed on its own against input and output delays derived
-from the accept loop. A partition gets exactly its own segments, each with its
-share of the loop's 45 ps OCV. The lane's request launch gets 131 ps (125 and 6)
-and its accept fanout 272 ps (260 and 12). The sketch gets 440 ps (420 and 20),
-and the ECO revision a further 157 ps (150 and 7). The clock uncertainty of
-35 ps is set on the clock itself. The 50 ps skew and the 91 ps slack are kept
-for flat timing, which is what signs the loop off.
+Each partition is closed on its own against input and output delays taken
+from the accept loop. The loop table above gives the first split, and the
+first placements moved it. The lane met its accept fanout of 321 ps with
+88 ps to spare, and the sketch missed its 485 ps from request to accept by
+89 ps ("Lane partition placement", "Sketch partition placement"), so 80 ps
+moved from the lane to the sketch. Each budget includes the 5% OCV derate of
+its own segment. The clock uncertainty of 35 ps is set on the clock itself,
+and the 50 ps skew and the 150 ps ECO reserve are held outside both
+partitions. The loop still sums to the period.
 
-=========  ==================================  =========  ==========================
-Partition  Ports                               Delay      Derivation
-=========  ==================================  =========  ==========================
-Lane       ``req_*`` outputs                   1,010 ps   1,176 - 35 - 131
-Lane       ``accept`` input                    869 ps     1,176 - 35 - 272
-Lane       ``ret_*`` inputs                    300 ps     250 + 50 skew
-Sketch     ``lane*_req_*`` inputs              181 ps     131 + 50 skew
-Sketch     ``lane*_accept`` outputs, base      520 ps     272 + 157 reserve + 91
-Sketch     ``lane*_accept`` outputs, ECO       363 ps     272 + 91
-Sketch     ``lane*_ret_*`` outputs             891 ps     1,176 - 35 - 250
-=========  ==================================  =========  ==========================
+==================================================  ==========  ===========  ======
+Accept loop segment                                 Loop table  First        Now
+                                                                placements
+==================================================  ==========  ===========  ======
+Lane request flop and port buffer                   125         135          135
+Sketch, request pins to accept logic and back       420         485          565
+Reserve for the ECO                                 150         150          150
+Skew between lane and sketch                        50          50           50
+Lane accept fanout and clock gate enable setup      260         321          241
+Clock uncertainty                                   35          35           35
+OCV                                                 45          in segments  in segments
+Slack                                               91          0            0
+**Total**                                           1,176       1,176        1,176
+==================================================  ==========  ===========  ======
 
-The base sketch therefore closes its accept path in 1,176 - 35 - 181 - 520 =
-440 ps, and the ECO revision in 597 ps. The return ports are registered at both
-ends and lie outside the loop. The sketch gets 250 ps for its return flop,
-port buffer and up to 150 um of repeated wire (125 and 110, with 5% OCV), and
-the lane keeps the rest of the period for its collector. Every other partition
-port is registered at both ends and gets an input and an output delay of
-570 ps, half of the period less the uncertainty.
+The return ports lie outside the loop, since both ends are flops. Each return
+flop gathers from eight banks spread across the sketch's width, so it cannot
+sit beside its pin, and the first placement needed 356 ps from the clock to
+the pin ("Sketch partition placement", run 2). The returns therefore get
+400 ps in the sketch and 110 ps across the channel, which leaves the lane
+631 ps for its tag decode and write enable. Every other partition port is a
+flop at both ends and gets 235 ps on the sending side and 110 ps across the
+channel. The table gives the constraints that the partitions use, where an
+output that must leave by t ps has an output delay of 1,176 - 35 - t ps.
+
+=========  ===========================================  ==============================  =========================
+Partition  Ports                                        Constraint                      Derivation
+=========  ===========================================  ==============================  =========================
+Lane       ``req_*`` outputs                            Leave by 135 ps (1,006 ps)      Launch segment
+Lane       ``accept`` input                             Arrives at 900 ps               135 + 565 + 150 + 50
+Lane       ``ret_*`` inputs                             Arrive at 510 ps                400 + 110
+Lane       Tuple streams, broadcasts, ``rst_n``         Arrive at 345 ps                235 + 110
+Lane       Tuple streams, offers, ``drained``           Leave by 235 ps (906 ps)        Sending side
+Sketch     ``lane*_req_*`` inputs                       Arrive at 135 ps                Launch segment
+Sketch     ``lane*_accept`` outputs                     Leave by 700 ps (441 ps)        135 + 565
+Sketch     ``lane*_ret_*`` outputs                      Leave by 400 ps (741 ps)        356 placed, rounded up
+Sketch     ``clear_hold``, ``rst_n`` inputs             Arrive at 345 ps                235 + 110
+Sketch     ``clear_done`` output                        Leave by 235 ps (906 ps)        Sending side
+Both       ``scan_en``, ``scan_in``, ``scan_out``       353 ps in and out               30% of 1,176 ps
+Both       Every port, shift mode                       3,000 ps in and out             30% of 10 ns
+=========  ===========================================  ==============================  =========================
+
+The ECO revision of the sketch takes the 150 ps reserve, so its accept must
+leave by 850 ps (291 ps output delay), with the lanes unchanged. The partition
+budgets spend the loop's slack, so flat timing is what signs the loop off.
 
 At the top, the tuple ports have 470 ps input and output delays, which leaves
 671 ps between each tuple pin and its staging flop. The AHB-Lite ports have
@@ -348,31 +397,41 @@ strip along each long edge. Channels between partitions are at most 12 um wide.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-These figures are estimates until the first synthesis, from which the outline
-is derived again. The flow rounds the widths to the placement grid.
+The flow sizes each partition from its synthesized netlist at its
+utilization target, counting every flop as the scan flop that replaces it and
+adding the macro area to the cell area. The width of each partition is fixed,
+and its core height is rounded up to 2.16 um (a pair of rows on the M4 and M6
+grids). The die of each
+partition has a margin of 1.08 um around its core. The widths and strips are
+set in ``flow/common.mk``.
 
-===============  ==============  ============  ============  ==============
-Region           Core area       Utilization   Shape         Basis
-===============  ==============  ============  ============  ==============
-Lane (each)      4,800 um2       56%           86 x 56 um    2,690 um2 of
-                                                             cells
-Sketch           23,000 um2      52%           380 x 61 um   5,620 um2 of
-                                                             macros and
-                                                             6,340 um2 of
-                                                             cells
-Top strips       3,600 um2                     380 x 9.5 um  staging, table,
-                                               in all        slave
-Channels         11,140 um2                    12 um wide    2 across, 3
-                                                             between lanes
-===============  ==============  ============  ============  ==============
+==================  ===============  ============================  ============  ==================================
+Region              Planned          From the flow                 Utilization   Source
+                                                                   at placement
+==================  ===============  ============================  ============  ==================================
+Lane (each)         86 x 56 um,      84.24 x 54.00 um core in an   55.3%         "Lane partition placement"
+                    4,800 um2        86.4 um wide slot
+Sketch              380 x 61 um,     375.84 x 97.20 um core,       52.1%         "Sketch partition placement",
+                    23,000 um2       378 um wide                                 run 2
+Channels            12 um            10.8 um                                     ``flow/common.mk``
+Top side strips                      6.048 um each side                          ``flow/common.mk``
+Top south and       380 x 9.5 um     Sized from the top's cells                  Run table in ``runs/``
+north strips        in all           at 50%
+==================  ===============  ============================  ============  ==================================
 
-Utilization counts macros as well as cells. The sketch's 11,000 to 13,000 scan
-flops alone take 4,000 to 4,800 um2, which sets its size. They were counted
-with queues of 8 entries, and the 5 entries chosen below remove about 2,400. The lane row sets the
-width, since four lanes of 86 um and three channels give 380 um. The height is the
-two strips, the sketch, the lane row and two channels, 9.5 + 61 + 56 + 24 =
-150 um. The outline is about 380 x 150 um, a ratio of 2.5 to 1, and its
-57,000 um2 match the 56,940 um2 of the regions above.
+The lane row sets the width. Four lane slots of 86.4 um and three channels of
+10.8 um give the sketch's 378 um. The lane's 2,470 um2 of cells at 56% fit in
+a 54.00 um core. The sketch needs 13,151 um2 of cells and 5,618 um2 of
+macros, which at 52% take a 97.20 um core, 36 um taller than planned, because
+its cell count is 3.7 times the plan.
+
+The top adds a 6.048 um strip on each side, so the outline is 390.1 um wide.
+Its height is the south strip, the lane row (56.16 um), a channel, the sketch
+(99.36 um), a channel and the north strip, which is 177.12 um plus the two
+strips. The top's floorplan script sizes both strips from the top's own
+cells at 50% utilization, and the resulting outline is recorded in ``runs/``.
+Before the strips are added the ratio is 2.2 to 1, so the outline is nearer
+2 to 1 than the planned 2.5 to 1.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
@@ -383,8 +442,13 @@ lane's group of pins lies below that lane.
 
 The 24 macros (``fakeregfile_64x64``, 8.36 x 28 um) stand in one row along the
 sketch's north edge, about 201 um of macro width with their signal pins on the
-left edge on M4. Each pair of macros faces one column of bank logic that serves both. The
-sketch's south edge is kept free of macros because the request and return
+left edge on M4. They are placed in pairs at a pitch of 31.32 um. The west
+macro of each pair is mirrored, so both face their pins into a 13.52 um column
+of bank logic between them. The macros are ordered bank by bank, so each row's
+eight banks spread over the whole width and a return arbiter, which serves one
+row and one lane, can sit near its lane. Ordering them row by row put the
+arbiters up to 250 um from their lanes ("Sketch partition placement", run 1).
+The sketch's south edge is kept free of macros because the request and return
 buses cross there. Each lane's request and return pins sit on its north edge
 directly below the matching sketch pins, so a crossing is a straight vertical
 wire across the channel, and the long run is horizontal inside the sketch.
@@ -501,10 +565,25 @@ Depth  Uniform keys     Zipf-1.0 keys
 
 The figures are tuples per cycle from the model, over two seeds. Depth 5 rests
 on one timing detail. A return credit that the arbiter frees in a cycle can be
-taken by a pop in the same cycle. If the RTL takes a freed credit one cycle
-later, the model gives 3.67 on Zipf keys at depth 5, and the depth must then
-be 6. The ``PARAMETERS`` register reports the depth in use, and the testbench's
-sustained workload runs give the RTL figures.
+taken by a pop in the same cycle. If the RTL took a freed credit one cycle
+later, the model would give 3.67 on Zipf keys at depth 5, and the depth would
+have to be 6. The RTL takes it in the same cycle, and the ``PARAMETERS``
+register reports the depth in use.
+
+The testbench measures the RTL with the same workloads. The sign-off bench
+check on the RTL with the oldest-first collector release gave the first
+column below, and the testbench's own runs at seeds 1 to 3 the second.
+
+=============================  ==============  ==============  =======
+Figure                         Sign-off bench  Seeds 1 to 3    Limit
+=============================  ==============  ==============  =======
+Uniform keys, tuples/cycle     3.808           3.798 to 3.808  >= 3.6
+Zipf-1.0 keys, tuples/cycle    3.749           3.746 to 3.749  >= 3.6
+Uncontended latency, cycles    7               7               <= 14
+=============================  ==============  ==============  =======
+
+Before the collector released the oldest tag first, the RTL gave 3.60 and
+3.57 tuples per cycle (see the design review).
 
 ECO
 ---
