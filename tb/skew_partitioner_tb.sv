@@ -88,8 +88,9 @@ module skew_partitioner_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  // Scan held off
+  // Scan held off, synchronizer bypass only where a run asks for it
   logic [18:0] scan_in = '0;
+  logic test_mode = 1'b0;
   logic [18:0] scan_out;
 
   // Clock generation
@@ -139,7 +140,7 @@ module skew_partitioner_tb;
     .core_rst_n       (core_rst_n),
     .fabric_rst_n     (fabric_rst_n),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
     .in0_valid        (in_valid[0]),
@@ -243,7 +244,7 @@ module skew_partitioner_tb;
     end
   end
 
-  assign core_in_reset = !core_reset_stages[1];
+  assign core_in_reset = test_mode ? !core_rst_n : !core_reset_stages[1];
 
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_output_checker
@@ -982,21 +983,54 @@ module skew_partitioner_tb;
     end
   endfunction
 
+  function automatic bit counters_free(logic [31:0] key);
+    for (int row = 0; row < ROW_COUNT; row++) begin
+      if (counter_taken[row][hash_row(row, key)]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_counters(logic [31:0] key);
+    for (int row = 0; row < ROW_COUNT; row++) begin
+      counter_taken[row][hash_row(row, key)] = 1'b1;
+    end
+  endfunction
+
   function automatic logic [31:0] unique_key(bit narrow);
+    logic [31:0] key;
+    do begin
+      key = narrow ? ($urandom & 32'h000f_ffff) : $urandom;
+    end while (!counters_free(key));
+    take_counters(key);
+    return key;
+  endfunction
+
+  // Unique key whose row 0 counter lies in the given bank
+  function automatic logic [31:0] unique_key_in_bank(int bank);
+    logic [31:0] key;
+    do begin
+      key = $urandom;
+    end while (bank_of(0, key) != bank || !counters_free(key));
+    take_counters(key);
+    return key;
+  endfunction
+
+  // Unique key on other banks than a given key in every row, so that the two never share a queue
+  function automatic logic [31:0] unique_key_apart(logic [31:0] other);
     logic [31:0] key;
     bit clash;
     do begin
-      key = narrow ? ($urandom & 32'h000f_ffff) : $urandom;
-      clash = 1'b0;
+      key = $urandom;
+      clash = !counters_free(key);
       for (int row = 0; row < ROW_COUNT; row++) begin
-        if (counter_taken[row][hash_row(row, key)]) begin
+        if (bank_of(row, key) == bank_of(row, other)) begin
           clash = 1'b1;
         end
       end
     end while (clash);
-    for (int row = 0; row < ROW_COUNT; row++) begin
-      counter_taken[row][hash_row(row, key)] = 1'b1;
-    end
+    take_counters(key);
     return key;
   endfunction
 
@@ -1301,6 +1335,30 @@ module skew_partitioner_tb;
       end
     end
     return -1;
+  endfunction
+
+  // Every entry holds exactly the expected key and estimate
+  task automatic expect_table(logic [31:0] keys [ENTRIES], int estimates [ENTRIES], string what);
+    read_table(what, 1'b1);
+    for (int index = 0; index < entry_total; index++) begin
+      if (!snapshot[index].valid || snapshot[index].key != keys[index] || snapshot[index].estimate != estimates[index]) begin
+        fail($sformatf("%s: entry %0d valid %0d key %08h estimate %0d, expected key %08h estimate %0d", what, index,
+                       snapshot[index].valid, snapshot[index].key, snapshot[index].estimate, keys[index],
+                       estimates[index]));
+      end
+    end
+  endtask
+
+  // Key held with exactly the least of its counters
+  function automatic void expect_exact(logic [31:0] key, string what);
+    int index;
+    index = table_find(key);
+    if (index < 0) begin
+      fail($sformatf("%s: key %08h not in the table", what, key));
+    end else if (snapshot[index].estimate != sketch_estimate(key)) begin
+      fail($sformatf("%s: key %08h estimate %0d, least of its counters %0d", what, key, snapshot[index].estimate,
+                     sketch_estimate(key)));
+    end
   endfunction
 
   // Tag checks against the last reading for tuples sent from now on
@@ -1906,6 +1964,7 @@ module skew_partitioner_tb;
 
   task automatic test_clear();
     logic [31:0] heavy;
+    logic [31:0] stale [$];
     int heavy_index;
     int heavy_estimate;
     longint heavy_after;
@@ -1955,6 +2014,14 @@ module skew_partitioner_tb;
                      heavy, snapshot[heavy_index].estimate, key_accepted[heavy] - heavy_after));
     end
 
+    // Keys held before the clear, except at entry 0
+    stale = {};
+    for (int index = 1; index < entry_total; index++) begin
+      if (snapshot[index].valid && snapshot[index].key != heavy) begin
+        stale.push_back(snapshot[index].key);
+      end
+    end
+
     // Two clears with no traffic: empty and every counter zero when STATUS says done
     start_clear("idle clear", 1'b1);
     register_write(CLEAR_ADDRESS, 32'h0000_0001);
@@ -1974,6 +2041,18 @@ module skew_partitioner_tb;
       fail($sformatf("one tuple after the clear: entry %0d, %0d keys in the table, expected one key of estimate 1",
                      heavy_index, table_count_valid()));
     end
+
+    // Rule: a clear empties every lane's copy, and a later write makes only its own entry valid
+    begin_strict();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      void'(send(lane, heavy, 0));
+    end
+    foreach (stale[position]) begin
+      void'(send(0, stale[position], 0));
+    end
+    drain("keys held before the clear");
+    strict_table = 1'b0;
+    $display("[%0t] clear: %0d keys held before the clear are not hot", $time, stale.size());
 
     // Clear with tuples stopped inside the pipeline
     for (int lane = 0; lane < lane_total; lane++) begin
@@ -2174,6 +2253,7 @@ module skew_partitioner_tb;
     drain("two new keys again");
     strict_table = 1'b0;
     probe_table("two new keys end");
+    least_replacement();
 
     // Random traffic over few keys
     restart_allowed = 1'b1;
@@ -2193,6 +2273,108 @@ module skew_partitioner_tb;
     probe_table("hotset traffic end");
   endtask
 
+  // Replacement of the least entry of a full table
+  // Rule: a replacement takes the entry with the least estimate, and an entry
+  // written within the minimum tree's latency is not taken again.
+  task automatic least_replacement();
+    logic [31:0] keys [ENTRIES];
+    int estimates [ENTRIES];
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    longint start;
+    int least;
+    int largest;
+    int raise;
+    start_clear("least replacement clear", 1'b1);
+    wait_clear_done("least replacement clear");
+    forget_counters();
+    $display("[%0t] hotset: full table with falling estimates, the least replaced in turn", $time);
+
+    // Fill in entry order, then raise each entry to its estimate
+    start = core_cycle + 4;
+    for (int index = 0; index < entry_total; index++) begin
+      keys[index] = unique_key(1'b0);
+      estimates[index] = 5 + 2 * (entry_total - 1 - index);
+      void'(send(index % LANE_COUNT, keys[index], start + 4 * index));
+    end
+    drain("table fill in order");
+    for (int index = 0; index < entry_total; index++) begin
+      for (int count = 1; count < estimates[index]; count++) begin
+        void'(send((index + count) % LANE_COUNT, keys[index], 0));
+      end
+    end
+    drain("falling estimates");
+    expect_table(keys, estimates, "falling estimates");
+    largest = estimates[0];
+
+    // Each round: one key a step above the least, a larger one a cycle later
+    for (int round = 0; round < entry_total; round++) begin
+      least = entry_total - 1 - round;
+      first_key = unique_key(1'b0);
+      second_key = unique_key_apart(first_key);
+
+      // Up to the least estimate, no offer qualifies
+      for (int count = 0; count < estimates[least]; count++) begin
+        void'(send(1, first_key, 0));
+        void'(send(2, second_key, 0));
+      end
+      start = core_cycle + estimates[least] + 16;
+      void'(send(1, first_key, start));
+      void'(send(2, second_key, start + 1));
+      void'(send(3, second_key, start + 1));
+
+      // Lift the new key above every entry, so that the next entry is the least
+      raise = largest - estimates[least];
+      for (int count = 0; count < raise; count++) begin
+        void'(send(count % LANE_COUNT, first_key, start + 24));
+      end
+      drain("least replacement");
+      keys[least] = first_key;
+      largest++;
+      estimates[least] = largest;
+      expect_table(keys, estimates, $sformatf("replacement of least entry %0d", least));
+      if (table_find(second_key) >= 0) begin
+        fail($sformatf("key %08h offered one cycle after the replacement of entry %0d took entry %0d", second_key,
+                       least, table_find(second_key)));
+      end
+    end
+
+    // Rule: a tuple that uses an offset in the cycle in which its entry is
+    // cleared keeps the old offset, and the next tuple of that entry uses 0
+    // Lane 0 sends the least entry's key every cycle while a new key replaces it.
+    // The stream starts two cycles after the new key, so that its refreshes never
+    // tie the least entry with the next one before the replacement.
+    restart_allowed = 1'b1;
+    set_group_width(32);
+    least = 0;
+    for (int index = 1; index < entry_total; index++) begin
+      if (estimates[index] < estimates[least]) begin
+        least = index;
+      end
+    end
+    first_key = keys[least];
+    second_key = unique_key_apart(first_key);
+    $display("[%0t] hotset: entry %0d replaced while lane 0 sends its key every cycle", $time, least);
+    for (int count = 0; count < estimates[least]; count++) begin
+      void'(send(1 + count % 3, second_key, 0));
+    end
+    start = core_cycle + estimates[least] + 16;
+    for (int lane = 1; lane < lane_total; lane++) begin
+      void'(send(lane, second_key, start));
+    end
+    for (int count = 0; count < 40; count++) begin
+      void'(send(0, first_key, start + 2 + count));
+    end
+    for (int count = 0; count < 4; count++) begin
+      void'(send(0, second_key, start + 60));
+    end
+    drain("replacement during a hot stream");
+    read_table("replacement during a hot stream", 1'b1);
+    if (table_find(second_key) != least) begin
+      fail($sformatf("key %08h above the least entry %0d is in entry %0d", second_key, least, table_find(second_key)));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // One bank hit every cycle
 
@@ -2201,7 +2383,7 @@ module skew_partitioner_tb;
     longint start;
     longint sent;
     int index;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 150000;
     record_outputs = 1'b1;
     bring_up(START_BOTH);
     program_sorted_splitters(longint'(ZIPF_KEYS));
@@ -2252,7 +2434,130 @@ module skew_partitioner_tb;
                snapshot[index].estimate, sent);
     end
     watch_key_valid = 1'b0;
+    merged_increments();
+    high_counts();
     probe_table("hot bank end");
+  endtask
+
+  // Rule: requests to one word from different lanes share an entry, and every
+  // counter rises by exactly the number of its requests
+  // Keys cover every bank and slot of every row, and each key is sent by two,
+  // three and four lanes in one cycle.
+  task automatic merged_increments();
+    bit covered [ROW_COUNT][32];
+    logic [31:0] keys [$];
+    logic [31:0] batch [$];
+    logic [31:0] key;
+    logic [HASH_WIDTH-1:0] hash;
+    int missing;
+    bit useful;
+    longint start;
+    forget_counters();
+    missing = ROW_COUNT * 32;
+    for (int row = 0; row < ROW_COUNT; row++) begin
+      for (int place = 0; place < 32; place++) begin
+        covered[row][place] = 1'b0;
+      end
+    end
+    while (missing > 0) begin
+      key = $urandom;
+      useful = 1'b0;
+      for (int row = 0; row < ROW_COUNT; row++) begin
+        hash = hash_row(row, key);
+        if (!covered[row][{hash[10:9], hash[2:0]}]) begin
+          useful = 1'b1;
+        end
+      end
+      if (useful && counters_free(key)) begin
+        take_counters(key);
+        keys.push_back(key);
+        for (int row = 0; row < ROW_COUNT; row++) begin
+          hash = hash_row(row, key);
+          if (!covered[row][{hash[10:9], hash[2:0]}]) begin
+            covered[row][{hash[10:9], hash[2:0]}] = 1'b1;
+            missing--;
+          end
+        end
+      end
+    end
+    $display("[%0t] hot_bank: %0d keys cover every bank and slot, merged by two to four lanes", $time, keys.size());
+
+    // Batches that fit the table, each after an idle clear
+    while (keys.size() > 0) begin
+      batch = {};
+      while (keys.size() > 0 && batch.size() < ENTRIES) begin
+        batch.push_back(keys.pop_front());
+      end
+      start_clear("merged increments clear", 1'b1);
+      wait_clear_done("merged increments clear");
+      start = core_cycle + 4;
+      foreach (batch[position]) begin
+        void'(send(position % LANE_COUNT, batch[position], start + 3 * position));
+      end
+      start += 3 * batch.size() + 8;
+      foreach (batch[position]) begin
+        void'(send(0, batch[position], start));
+        void'(send(1, batch[position], start));
+        void'(send(1, batch[position], start + 1));
+        void'(send(2, batch[position], start + 1));
+        void'(send(3, batch[position], start + 1));
+        for (int lane = 0; lane < lane_total; lane++) begin
+          void'(send(lane, batch[position], start + 2));
+        end
+        start += 4;
+      end
+      drain("merged increments");
+      read_table("merged increments", 1'b1);
+      foreach (batch[position]) begin
+        expect_exact(batch[position], "merged increments");
+      end
+    end
+  endtask
+
+  // Rule: counters saturate at 65535, and every count returns to its lane
+  // Lane 3 alone sends one key per bank of row 0 past 8192, so that each of
+  // those estimates comes only from lane 3, while lanes 0 to 2 saturate another key.
+  task automatic high_counts();
+    logic [31:0] keys [8];
+    logic [31:0] saturated;
+    int rounds;
+    int per_lane;
+    start_clear("high counts clear", 1'b1);
+    wait_clear_done("high counts clear");
+    forget_counters();
+    record_outputs = 1'b0;
+    saturated = unique_key(1'b0);
+    for (int bank = 0; bank < 8; bank++) begin
+      keys[bank] = unique_key_in_bank(bank);
+    end
+    rounds = 8200;
+    per_lane = (COUNTER_MAXIMUM + 3 * 40) / 3;
+    $display("[%0t] hot_bank: lane 3 sends 8 keys %0d times each, lanes 0 to 2 send key %08h %0d times each", $time,
+             rounds, saturated, per_lane);
+    for (int round = 0; round < rounds; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        void'(send(3, keys[bank], 0));
+      end
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int count = 0; count < per_lane; count++) begin
+        void'(send(lane, saturated, 0));
+      end
+    end
+    while (directed[0].size() > 0 || directed[1].size() > 0 || directed[2].size() > 0 || directed[3].size() > 0) begin
+      wait_core(100);
+    end
+    drain("high counts");
+    read_table("high counts", 1'b1);
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_exact(keys[bank], $sformatf("lane 3 key on row 0 bank %0d", bank));
+    end
+    expect_exact(saturated, "saturated key");
+    if (sketch_estimate(saturated) != COUNTER_MAXIMUM) begin
+      fail($sformatf("saturated key reached only %0d in the model", sketch_estimate(saturated)));
+    end
+    $display("[%0t] hot_bank: lane 3 keys at %0d, saturated key at %0d", $time, rounds, sketch_estimate(saturated));
+    record_outputs = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2357,6 +2662,26 @@ module skew_partitioner_tb;
     end
     $display("[%0t] core reset in cycle %0d of a write: %s", $time, cycle, response.error ? "ERROR" : "OKAY");
     splitter_model[30] = data;
+  endtask
+
+  // Rule: a legal access that starts while the core-in-reset flag is high ends
+  // at once with the two-cycle ERROR response. The flag is surely high from
+  // three fabric cycles after the reset pin falls until the pin rises.
+  task automatic access_during_core_reset();
+    ahb_response_t response;
+    assert_core_reset();
+    wait_fabric(4);
+    ahb_access(word_request(1'b0, STATUS_ADDRESS, '0), response, 1'b0);
+    if (!response.error || response.wait_states != 1 || response.error_cycles != 2) begin
+      fail($sformatf("read during a core reset: error %0d after %0d wait states and %0d ERROR cycles, expected ERROR at once",
+                     response.error, response.wait_states, response.error_cycles));
+    end
+    while ($realtime < core_reset_assert_time + core_reset_ns()) begin
+      @(posedge core_clk);
+    end
+    release_core_reset();
+    wait_clear_done("after a read during core reset");
+    $display("[%0t] read during core reset: ERROR after %0d wait state", $time, response.wait_states);
   endtask
 
   // Access in the first fabric cycle after the core reset is released
@@ -2499,7 +2824,8 @@ module skew_partitioner_tb;
     core_reset_in_traffic(100, 30, "reset_core with backpressure");
     check_splitters("after core resets");
 
-    // Register access right after a core reset
+    // Register access during and right after a core reset
+    access_during_core_reset();
     access_after_core_reset();
 
     // Core reset in each fabric cycle of a write
@@ -2507,6 +2833,16 @@ module skew_partitioner_tb;
       core_reset_in_transfer(cycle, $urandom | 32'h8000_0000);
     end
     check_splitters("after resets in transfers");
+
+    // Rule: with test_mode high and scan_en low the synchronizers are bypassed,
+    // so the core reset follows its pin and the core runs while the pin is high
+    $display("[%0t] reset_core: test mode with scan_en low", $time);
+    test_mode = 1'b1;
+    set_group_width(3);
+    set_traffic(KEY_MIXED_SMALL, 100, 100);
+    run_traffic(300, "test mode");
+    core_reset_in_traffic(100, 100, "reset_core in test mode");
+    test_mode = 1'b0;
     set_traffic(KEY_MIXED_SMALL, 100, 100);
     run_traffic(800, "reset_core after");
     probe_table("reset_core end");
