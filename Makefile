@@ -106,7 +106,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Abstracts of the placed partitions for the top, one session a corner,
-# from the functional constraints without port drivers
+# from the functional constraints without port drivers. Sign-off reads the
+# typical view in its checks of the constraints.
 ABSTRACT_LIBS_sketch_partition := $(MACRO_LIB)
 ABSTRACT_LIBS_lane_partition :=
 define abstract_rules
@@ -114,7 +115,7 @@ build/$(1)/abstract.hash: build/$(1)/place.hash flow/scripts/write_abstract.tcl 
 	$$(hash_inputs)
 
 build/$(1)/$(1).lef: build/$(1)/abstract.hash build/$(1)/place.odb
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		ABSTRACT_LEVEL=$(1) ABSTRACT_CORNER=$$$$corner ABSTRACT_DATABASE=build/$(1)/place.odb ABSTRACT_DIR=build/$(1) \
 		ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_abstract.tcl \
@@ -134,7 +135,7 @@ build/$(TOP)/synth.odb: $(foreach block,$(PARTITIONS),build/$(block)/$(block).le
 # The bench and its checks on the RTL, the main partition through placement
 # with its floorplan check, and every level's constraints held to the limits.
 CI_OUT := build/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci
 ci:

@@ -2,3 +2,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 lane_partition_placement,lane_partition,detailed placement,14.9,0.0,-0.2,0.0999,not run,2515
 sketch_partition_placement_1,sketch_partition,detailed placement,-137.0,-3713.4,-9.7,0.0986,not run,19031
 sketch_partition_placement_2,sketch_partition,detailed placement,-120.9,-3275.3,-9.3,0.0997,not run,19136
+lane_partition_placement_2,lane_partition,detailed placement,15.4,0.0,-0.3,0.0996,not run,2460
+sketch_partition_placement_3,sketch_partition,detailed placement,19.5,0.0,-10.1,0.0984,not run,16877
+skew_partitioner_placement_1,skew_partitioner,detailed placement,23.7,0.0,0.7,0.0995,not run,55742

@@ -57,6 +57,10 @@ set wanted [dict get $top_layers $level]
 set highest [[ord::get_db_tech] findLayer $wanted]
 set above {}
 foreach bterm [$block getBTerms] {
+  # Supply pins of the top sit on the power mesh above its routing layers
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > [$highest getRoutingLevel]} {
@@ -159,6 +163,89 @@ if {[llength $macros]} {
     }
   }
   report keep_out [expr {$intruders == 0}] "$intruders cells within the macro halo ([dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um)"
+}
+
+# Partitions at the top: channels and cells over the blocks
+if {$level eq "skew_partitioner"} {
+  set lanes {}
+  set sketch ""
+  foreach item $macros {
+    set inst [lindex $item 1]
+    switch [[$inst getMaster] getName] {
+      lane_partition { lappend lanes [list [lindex $item 0] [$inst getBBox]] }
+      sketch_partition { set sketch [$inst getBBox] }
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set gaps {}
+  for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set west [lindex $lanes [expr {$index - 1}] 1]
+    set east [lindex $lanes $index 1]
+    lappend gaps [expr {([$east xMin] - [$west xMax]) / double($micron)}]
+  }
+  set under {}
+  foreach item $lanes {
+    lappend under [expr {([$sketch yMin] - [[lindex $item 1] yMax]) / double($micron)}]
+  }
+  set widest [tcl::mathfunc::max {*}$gaps {*}$under]
+  report channels [expr {[llength $lanes] == 4 && $sketch ne "" && $widest <= 12.0 && [tcl::mathfunc::min {*}$gaps {*}$under] > 0}] \
+    [format "between lanes %s um, lanes to sketch %s um, at most 12 um" [join [lsort -unique -real $gaps] /] [join [lsort -unique -real $under] /]]
+  set over 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach item $macros {
+      set box [[lindex $item 1] getBBox]
+      if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+        incr over
+      }
+    }
+  }
+  report own_cells [expr {$over == 0}] "$over top cells over a partition"
+
+  # Each lane's crossing pins straight below the sketch's
+  proc pin_centre {inst name} {
+    set mterm [[$inst getMaster] findMTerm $name]
+    if {$mterm eq "NULL"} {
+      return ""
+    }
+    # Partitions are placed unmirrored, so the pin keeps its offset
+    set box [$mterm getBBox]
+    return [expr {[lindex [$inst getOrigin] 0] + ([$box xMin] + [$box xMax]) / 2}]
+  }
+  set sketch_inst ""
+  set lane_insts {}
+  foreach item [lsort -integer -index 0 $macros] {
+    set inst [lindex $item 1]
+    switch [[$inst getMaster] getName] {
+      lane_partition { lappend lane_insts $inst }
+      sketch_partition { set sketch_inst $inst }
+    }
+  }
+  set crossings 0
+  set offset {}
+  foreach lane_inst $lane_insts {
+    set lane [lsearch $lane_insts $lane_inst]
+    if {[$lane_inst getOrient] ne "R0" || [$sketch_inst getOrient] ne "R0"} {
+      lappend offset "[$lane_inst getName] ([$lane_inst getOrient])"
+    }
+    foreach mterm [[$lane_inst getMaster] getMTerms] {
+      set name [$mterm getName]
+      if {![regexp {^(req_|accept$|ret_)} $name]} {
+        continue
+      }
+      set below [pin_centre $lane_inst $name]
+      set above [pin_centre $sketch_inst "lane${lane}_$name"]
+      incr crossings
+      if {$above eq "" || abs($above - $below) > 1} {
+        lappend offset "lane${lane}_$name"
+      }
+    }
+  }
+  report crossings [expr {$crossings == 4 * 116 && ![llength $offset]}] \
+    "$crossings lane pins, [llength $offset] not straight below their sketch pin [lrange $offset 0 4]"
 }
 
 # Scan chains: follow each chain from scan_in through buffers to scan_out

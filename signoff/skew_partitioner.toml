@@ -24,13 +24,13 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "lane_partition"
 lef = "build/lane_partition/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
-lib = { slow = "build/lane_partition/lane_partition_slow.lib", fast = "build/lane_partition/lane_partition_fast.lib" }
+lib = { slow = "build/lane_partition/lane_partition_slow.lib", fast = "build/lane_partition/lane_partition_fast.lib", typical = "build/lane_partition/lane_partition_typical.lib" }
 
 [[macro]]
 name = "sketch_partition"
 lef = "build/sketch_partition/sketch_partition.lef"
 gds = "build/sketch_partition/final.gds"
-lib = { slow = "build/sketch_partition/sketch_partition_slow.lib", fast = "build/sketch_partition/sketch_partition_fast.lib" }
+lib = { slow = "build/sketch_partition/sketch_partition_slow.lib", fast = "build/sketch_partition/sketch_partition_fast.lib", typical = "build/sketch_partition/sketch_partition_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

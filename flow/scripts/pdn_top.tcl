@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and straps in the strips, M7 straps over everything, M8 and M9 mesh
 # Rows exist only in the strips and channels, so the rails end at the
 # partitions; their M5 and M6 are cut around the partitions' obstructions.
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the supply pins, where the bumps land
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

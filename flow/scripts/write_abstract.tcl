@@ -9,13 +9,12 @@ set output $::env(ABSTRACT_DIR)
 # Load only this corner's cells and macros
 # With several corners in one session every view gets the slow corner's
 # clock to output, which hides hold misses at the top.
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT RVT SLVT} {
-    foreach file [glob $nldm/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] {
-      read_liberty $file
-    }
+    # Take the newest release where the kit ships two, as the flow does
+    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] end]
   }
 }
 foreach file $::env(ABSTRACT_LIBS) {
@@ -46,9 +45,43 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
+# Find the outputs driven by tie cells
+set tied {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} $master -> kind]} {
+      dict set tied [$bterm getName] [expr {$kind eq "HI" ? 1 : 0}]
+    }
+  }
+}
+
 # Write the views
-write_timing_model $output/${level}_${corner}.lib
+set liberty $output/${level}_${corner}.lib
+write_timing_model $liberty
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/$level.lef
 }
-puts "Abstract of $level written for the $corner corner"
+
+# Give tied outputs their constant in the timing model
+# The model has no arc from a tie cell, so the top would otherwise see the
+# registers behind these pins as unconstrained.
+set file [open $liberty]
+set text [read $file]
+close $file
+dict for {port value} $tied {
+  set pin "pin(\"$port\") \{\n      direction : output;\n"
+  set at [string first $pin $text]
+  if {$at < 0} {
+    error "Tied output $port not found in $liberty"
+  }
+  set end [expr {$at + [string length $pin]}]
+  set text "[string range $text 0 [expr {$end - 1}]]      function : \"$value\";\n[string range $text $end end]"
+}
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+puts "Abstract of $level written for the $corner corner, [dict size $tied] tied outputs"

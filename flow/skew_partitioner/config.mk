@@ -5,23 +5,25 @@ include flow/common.mk
 export DESIGN_NAME = skew_partitioner
 export DESIGN_NICKNAME = skew_partitioner
 
-# Sources, with the partitions as hardened blocks
-export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
-                       $(filter-out rtl/lib/skew_partitioner_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
-                       $(sort $(wildcard rtl/lane/*.sv rtl/sketch/*.sv rtl/top/*.sv))
+# Sources
+# The partitions are hardened blocks, read from their views only. Their RTL
+# would be elaborated before being set aside, and its localparams would then
+# stand as parameters on the instances.
+export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv rtl/lib/bit_synchronizer.sv rtl/lib/clock_gate.sv \
+                       rtl/lib/reset_synchronizer.sv $(sort $(wildcard rtl/top/*.sv))
 export SDC_FILE = constraints/skew_partitioner/flow.sdc
 
 # Partition views from their placed databases
 export ADDITIONAL_LEFS = build/lane_partition/lane_partition.lef build/sketch_partition/sketch_partition.lef
-export ADDITIONAL_LIBS =
+export ADDITIONAL_LIBS = build/lane_partition/lane_partition_slow.lib build/sketch_partition/sketch_partition_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) build/lane_partition/lane_partition_slow.lib build/sketch_partition/sketch_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) build/lane_partition/lane_partition_fast.lib build/sketch_partition/sketch_partition_fast.lib
-export SYNTH_BLACKBOXES = lane_partition sketch_partition
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Own cells sit in the south strip (edge staging) and the north strip (hot-set
-# table, AHB-Lite slave, crossings and reset synchronizers).
+# Edge staging sizes the south strip, the rest of the top's cells (hot-set
+# table, AHB-Lite slave, crossings, reset synchronizers) the north strip with
+# the channel below it. The placer may use every channel.
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size_top.tcl
 export STRIP_UTILIZATION = 50
 export SOUTH_STRIP_CELLS = u_input_stage* u_output_stage*
