@@ -51,28 +51,32 @@ Levels and names
 
 The sizing parameter is ``HOT_ENTRIES``, the number of hot-set entries (32
 planned, 16 to 48 accepted). It is 16, set after the first synthesis. With 32
-entries the levels came to about 200,000 cells: the sketch's 88,951 in the
-flow's synthesis, and by Yosys estimates about 21,000 for each lane and
-31,000 for the top. Of the accepted values, 16 brings the total nearest the
-planned 115,000. The sketch's size does not depend on ``HOT_ENTRIES``.
+entries the levels came to about 200,000 cells: 88,951 for the sketch in the
+flow's first synthesis (with the queue depth still at 8), and by Yosys
+estimates about 21,000 for each lane and 31,000 for the top. Of the accepted
+values, 16 brings the total nearest the planned 115,000. The sketch's size
+does not depend on ``HOT_ENTRIES``.
 
 ================  ==========================  ====================  ===============================
 Level             Module and instances        Cells planned         Cells from synthesis
 ================  ==========================  ====================  ===============================
-Top               ``skew_partitioner``        11,000 of its own     See the run table in ``runs/``
-Lane partition    ``lane_partition``,         20,000 each           13,598 each, of which 4,057
+Top               ``skew_partitioner``        11,000 of its own     23,338 of its own, of which
+                                                                    4,452 flops and 102 clock gates
+Lane partition    ``lane_partition``,         20,000 each           12,360 each, of which 4,061
                   ``u_lane0`` to ``u_lane3``                        flops
-Sketch partition  ``sketch_partition``,       24,000 and 24 macros  88,951, of which 14,761 flops,
-                  ``u_sketch``                                      480 clock gates and 24 macros
-**Total**                                     115,000               143,343 and the top
+Sketch partition  ``sketch_partition``,       24,000 and 24 macros  77,644, of which 12,218 flops,
+                  ``u_sketch``                                      408 clock gates and 24 macros
+**Total**                                     115,000               150,422
 ================  ==========================  ====================  ===============================
 
-The partition figures are from the flow's synthesis, as recorded in the runs
-"Lane partition placement" and "Sketch partition placement". The lanes and
-the sketch alone exceed the planned total by 28,000 cells. The sketch is 3.7
-times its planned size, while each lane is about two thirds of its plan. The
-design was neither padded nor cut to meet the figure. Each level's limits are
-in ``signoff/NAME.limits.toml``.
+The figures are from the flow's synthesis of each level, as recorded in the
+runs "Lane partition placement", "Sketch partition placement" and "Top level
+placement". The total exceeds the planned 115,000 cells by 35,000. The sketch
+is 3.2 times its planned size, because its 24 queues each take four inserts a
+cycle with the same-word merge, while each lane is about two thirds of its
+plan. The design was neither padded nor cut to meet the figure. The sketch
+holds 71,873 cells without buffers, just within 1.5 times the 48,000 of its
+limits. Each level's limits are in ``signoff/NAME.limits.toml``.
 
 Every size comes from the package ``skew_partitioner_pkg``. The hardened
 partitions are instantiated without parameter overrides, so a size is changed
@@ -409,29 +413,30 @@ set in ``flow/common.mk``.
 Region              Planned          From the flow                 Utilization   Source
                                                                    at placement
 ==================  ===============  ============================  ============  ==================================
-Lane (each)         86 x 56 um,      84.24 x 54.00 um core in an   55.3%         "Lane partition placement"
-                    4,800 um2        86.4 um wide slot
-Sketch              380 x 61 um,     375.84 x 97.20 um core,       52.1%         "Sketch partition placement",
-                    23,000 um2       378 um wide                                 run 2
+Lane (each)         86 x 56 um,      84.24 x 51.84 um core in an   56.3%         "Top level placement"
+                    4,800 um2        86.4 um wide slot                           (partition rerun)
+Sketch              380 x 61 um,     375.84 x 86.40 um core,       52%           "Top level placement"
+                    23,000 um2       378 um wide                                 (partition rerun)
 Channels            12 um            10.8 um                                     ``flow/common.mk``
 Top side strips                      6.048 um each side                          ``flow/common.mk``
-Top south and       380 x 9.5 um     Sized from the top's cells                  Run table in ``runs/``
-north strips        in all           at 50%
+Top south and       380 x 9.5 um     4.32 um south, 2.16 um north                "Top level placement"
+north strips        in all           and channel
+Outline             380 x 152 um,    390.10 x 172.80 um, 2.26:1                  "Top level placement"
+                    2.5:1
 ==================  ===============  ============================  ============  ==================================
 
 The lane row sets the width. Four lane slots of 86.4 um and three channels of
-10.8 um give the sketch's 378 um. The lane's 2,470 um2 of cells at 56% fit in
-a 54.00 um core. The sketch needs 13,151 um2 of cells and 5,618 um2 of
-macros, which at 52% take a 97.20 um core, 36 um taller than planned, because
-its cell count is 3.7 times the plan.
+10.8 um give the sketch's 378 um. The lane's cells at 56% fit in a 51.84 um
+core. The sketch's cells and 5,618 um2 of macros at 52% take an 86.40 um core,
+25 um taller than planned, because its cell count is 3.2 times the plan.
 
 The top adds a 6.048 um strip on each side, so the outline is 390.1 um wide.
-Its height is the south strip, the lane row (56.16 um), a channel, the sketch
-(99.36 um), a channel and the north strip, which is 177.12 um plus the two
-strips. The top's floorplan script sizes both strips from the top's own
-cells at 50% utilization, and the resulting outline is recorded in ``runs/``.
-Before the strips are added the ratio is 2.2 to 1, so the outline is nearer
-2 to 1 than the planned 2.5 to 1.
+Its height is the south strip, the lane row, a channel, the sketch, a channel
+and the north strip, 172.80 um in all. The outline is therefore 2.26 to 1,
+short of the planned 2.5 to 1. Reaching 2.5 to 1 would need lanes about
+99.4 um wide and a sketch about 430 um wide, which lengthens the request,
+accept and return runs inside the sketch by about 50 um, so the taller sketch
+was kept. This is an open item of the floorplan.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
