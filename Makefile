@@ -105,6 +105,16 @@ check-$(1): build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Four-state reset run of the top RTL and scan shift through the placed levels
+XCHECK_OUT ?= build/xcheck
+SCAN_SHIFT_OUT ?= build/scan_shift
+.PHONY: xcheck scan-shift
+xcheck:
+	python3 scripts/xcheck.py --out $(XCHECK_OUT)
+
+scan-shift: $(foreach level,$(PRESENT),build/$(level)/place.odb)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(PRESENT) --out $(SCAN_SHIFT_OUT)
+
 # Abstracts of the placed partitions for the top, one session a corner,
 # from the functional constraints without port drivers. Sign-off reads the
 # typical view in its checks of the constraints.
@@ -135,7 +145,7 @@ build/$(TOP)/synth.odb: $(foreach block,$(PARTITIONS),build/$(block)/$(block).le
 # The bench and its checks on the RTL, the main partition through placement
 # with its floorplan check, and every level's constraints held to the limits.
 CI_OUT := build/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci:

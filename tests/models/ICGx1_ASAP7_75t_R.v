@@ -1,0 +1,21 @@
+// Behavioural model of the ASAP7 clock gate ICGx1
+
+// The enable is latched while the clock is low, so a change of ENA or SE
+// in the high phase never cuts a pulse.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

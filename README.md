@@ -40,9 +40,11 @@ from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says 
 | Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed | `flow/` | open |
 | Core skew across the hierarchy | 100 ps | no clock tree yet | | open |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
-| Scan | full scan, every flop but the reset synchronizers | every other flop on chains after placement (lane 2, sketch 8, top 3 chains) | `make check-LEVEL` | shift simulation not written yet |
+| Scan | full scan, every flop but the reset synchronizers | every other flop on chains after placement (lane 2, sketch 8, top 3 chains); a pattern shifts through every chain of the placed netlists | `make check-LEVEL`, `make scan-shift`, "Own checks" | met after placement; capture and shift timing not yet checked |
 | Mutants | 85% and 70% | 27 of 30 (90%), 17 of 20 (85%) | "Testbench and mutation checks" | met |
-| Coverage, gate simulation, equivalence, DRC, LVS, power | pass | not run | | open |
+| Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck`, "Own checks" | met on RTL |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage` | met |
+| Gate simulation, equivalence, crossings, DRC, LVS, power | pass | not run | | open |
 | Fairness ECO | second revision | not started | | open |
 
 Known weaknesses: six mutants survive the bench (see the run record); four of
@@ -63,6 +65,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make ci` | the test command of CI (`.ci/run`): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
+| `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 model/partitioner_model.py --check` | the reference model's self test |
 
