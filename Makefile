@@ -151,6 +151,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	@echo "ci: function checks of the top level"
 	signoff run signoff/skew_partitioner.toml -j 4 --only $(CI_CHECKS) --out $(CI_OUT)/function
+	$(MAKE) xcheck
 	@echo "ci: sketch partition through placement"
 	$(MAKE) place-sketch_partition check-sketch_partition
 	signoff run signoff/sketch_partition.toml -j 4 --early build/sketch_partition/place.odb --out $(CI_OUT)/early_sketch
@@ -159,4 +160,4 @@ ci:
 	signoff run signoff/lane_partition.toml -j 4 --early build/lane_partition/place.odb --out $(CI_OUT)/early_lane
 	$(MAKE) synth-skew_partitioner
 	signoff run signoff/skew_partitioner.toml -j 4 --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
