@@ -105,6 +105,45 @@ check-$(1): build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Clock tree and global route of the partitions
+# Each stage starts from the copied database of the stage before it, in a
+# work folder of its own, so a clock tree run never rebuilds placement and
+# never meets a placement run in progress.
+BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/backend.mk WORK_HOME=build/$(1)/backend \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
+CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/post_cts_lane.tcl
+CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
+	flow/backend/post_cts_sketch.tcl
+define backend_rules
+build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
+	$$(hash_inputs)
+
+build/$(1)/grt.hash: build/$(1)/cts.hash FORCE
+	$$(hash_inputs)
+
+build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
+	mkdir -p $(call BACKEND_RESULTS,$(1))
+	cp build/$(1)/place.odb $(call BACKEND_RESULTS,$(1))/3_place.odb
+	cp build/$(1)/place.sdc $(call BACKEND_RESULTS,$(1))/3_place.sdc
+	$(call BACKEND,$(1)) do-cts
+	cp $(call BACKEND_RESULTS,$(1))/4_cts.odb $$@
+	cp $(call BACKEND_RESULTS,$(1))/4_cts.sdc build/$(1)/cts.sdc
+
+build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
+	cp build/$(1)/cts.odb $(call BACKEND_RESULTS,$(1))/4_cts.odb
+	cp build/$(1)/cts.sdc $(call BACKEND_RESULTS,$(1))/4_cts.sdc
+	$(call BACKEND,$(1)) do-grt
+	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.odb $$@
+	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc build/$(1)/grt.sdc
+
+.PHONY: cts-$(1) grt-$(1)
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call backend_rules,$(block))))
+
 # Four-state reset run of the top RTL and scan shift through the placed levels
 XCHECK_OUT ?= build/xcheck
 SCAN_SHIFT_OUT ?= build/scan_shift

@@ -5,3 +5,6 @@ sketch_partition_placement_2,sketch_partition,detailed placement,-120.9,-3275.3,
 lane_partition_placement_2,lane_partition,detailed placement,15.4,0.0,-0.3,0.0996,not run,2460
 sketch_partition_placement_3,sketch_partition,detailed placement,19.5,0.0,-10.1,0.0984,not run,16877
 skew_partitioner_placement_1,skew_partitioner,detailed placement,23.7,0.0,0.7,0.0995,not run,55742
+lane_partition_clock_tree_1,lane_partition,clock tree (stopped by RSZ-0060),-160.4,-889.1,-15.1,not run,not run,not written
+lane_partition_clock_tree_2,lane_partition,global route,-163.8,-932.9,9.9,0,not run,2922
+sketch_partition_clock_tree_1,sketch_partition,clock tree (stopped in hold repair),0.2,0.0,-44.7,not run,not run,not written
