@@ -25,7 +25,7 @@ from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says 
 | Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | worst slack after placement: lane +15.4 ps, sketch +19.5 ps, top +23.7 ps (placement parasitics, ideal clocks) | `runs/runs.csv` | open: no clock tree, routing or extraction yet |
 | Accept loop, flat | setup met in flat timing | sketch request to accept +33.4 ps against its 565 ps share; flat timing not run | "Top level placement" | open |
 | Bank read-modify-write loop | one cycle | +136.2 ps inside the sketch after placement (macro view typical only: estimate) | "Top level placement" | open until routed |
-| Hold at SS and FF, 8 ps | met | not repaired yet | | open |
+| Hold at SS and FF, 8 ps | met | lane after its trial clock tree: +9.9 ps with 3,842 hold buffers; sketch not yet | "Lane partition clock tree" records | open |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | constrained; no failing path after top placement | "Top level placement" | open until routed |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` on each level | `constraints/` | see CI |
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench, "Testbench and mutation checks" | met on RTL |
@@ -38,7 +38,7 @@ from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says 
 | Outline | about 2.5:1 | 390.10 x 172.80 um, 2.26:1 | "Top level placement" | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
 | Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed | `flow/` | open |
-| Core skew across the hierarchy | 100 ps | no clock tree yet | | open |
+| Core skew across the hierarchy | 100 ps | lane trial tree: 77 ps across its registers, clock gates 95 ps ahead of them; flat skew not measured | "Lane partition clock tree" records | open |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
 | Scan | full scan, every flop but the reset synchronizers | every other flop on chains after placement (lane 2, sketch 8, top 3 chains); a pattern shifts through every chain of the placed netlists | `make check-LEVEL`, `make scan-shift`, "Own checks" | met after placement; capture and shift timing not yet checked |
 | Mutants | 85% and 70% | 27 of 30 (90%), 17 of 20 (85%) | "Testbench and mutation checks" | met |
@@ -46,6 +46,12 @@ from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says 
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage` | met |
 | Gate simulation, equivalence, crossings, DRC, LVS, power | pass | not run | | open |
 | Fairness ECO | second revision | not started | | open |
+
+The first clock-tree trial shows the main work ahead: the tree builder clocks
+the clock gates well ahead of their registers, so the lane misses setup by
+164 ps at global route on the gate that the accept drives, and the sketch's
+hold repair did not converge before it was stopped. The gates on the accept
+path must be clocked near the register mean.
 
 Known weaknesses: six mutants survive the bench (see the run record); four of
 them change only when a nearly full request queue refuses a lane, which the
