@@ -68,7 +68,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 47 minutes on 15 cores from an empty build folder): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
