@@ -27,7 +27,7 @@ from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says 
 | Bank read-modify-write loop | one cycle | +136.2 ps inside the sketch after placement (macro view typical only: estimate) | "Top level placement" | open until routed |
 | Hold at SS and FF, 8 ps | met | lane after its trial clock tree: +9.9 ps with 3,842 hold buffers; sketch not yet | "Lane partition clock tree" records | open |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | constrained; no failing path after top placement | "Top level placement" | open until routed |
-| Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` on each level | `constraints/` | see CI |
+| Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level (sdc, constrained, exceptions, taps) | `constraints/`, CI | met in the constraints; slack open until routed |
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench, "Testbench and mutation checks" | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
