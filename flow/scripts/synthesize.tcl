@@ -13,6 +13,32 @@ opt -purge
 
 # Gate enable registers ahead of flop mapping
 # The ICG's test enable is tied low here; the scan step connects it to scan_en.
+# Unless nested gates are allowed, only registers clocked straight from a
+# clock port get a gate. A register behind one of the RTL's own gates then
+# keeps a data enable, since a second gate in series deepens that branch and
+# the tree clocks the first gate far ahead of its registers.
+if {!$::env(CLOCK_GATE_NESTED)} {
+  set root_flops {}
+  foreach port $::env(CLOCK_ROOT_PORTS) {
+    lappend root_flops w:$port %co1:+\[C\] t:*DFF* %i
+    if {[llength $root_flops] > 5} {
+      lappend root_flops %u
+    }
+  }
+  select -set root_flops {*}$root_flops
+  tee -o $::env(REPORTS_DIR)/synth_flops_behind_gates.txt select -count t:*DFF* @root_flops %d
+  dffunmap -ce-only t:*DFF* @root_flops %d
+}
+
+# Keep data enables on registers whose enable follows a late input
+# The cone stops at register outputs, so only enables that depend on the
+# input within the cycle are found.
+foreach port $::env(DATA_ENABLE_INPUTS) {
+  select -set late_cone w:$port %co*:-\[Q\]
+  select -set late_flops @late_cone w:* %i %co1:+\[E\] t:*DFF* %i
+  tee -a $::env(REPORTS_DIR)/synth_data_enables.txt select -count @late_flops
+  dffunmap -ce-only @late_flops
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_R
 

@@ -11,6 +11,10 @@ export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
                        $(sort $(wildcard rtl/sketch/*.sv))
 export SDC_FILE = constraints/sketch_partition/flow.sdc
 
+# Registers behind the RTL's own gates get a second gate from synthesis. A
+# data enable on each of them would add about 9,000 cells.
+export CLOCK_GATE_NESTED = 1
+
 # Counter macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

@@ -2,6 +2,9 @@
 
 include flow/common.mk
 
+# Clock gates from synthesis on registers of either clock port
+export CLOCK_ROOT_PORTS = core_clk fabric_clk
+
 export DESIGN_NAME = skew_partitioner
 export DESIGN_NICKNAME = skew_partitioner
 
