@@ -14,10 +14,15 @@ PRESENT := $(foreach level,$(LEVELS),$(if $(wildcard $(RTL_DIR_$(level))/*.sv),$
 # The platform assigns DONT_USE_CELLS itself, so the full list goes on ORFS's
 # command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Threads of each level's runs, pinned so that runs repeat exactly. The sketch
+# partition is the largest and gets eight.
 NUM_CORES := 4
+NUM_CORES_sketch_partition := 8
+NUM_CORES_lane_partition := 4
+NUM_CORES_skew_partitioner := 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
-	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
 
 .PHONY: all synth floorplan place abstract check FORCE
@@ -111,11 +116,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # never meets a placement run in progress.
 BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/backend.mk WORK_HOME=build/$(1)/backend \
-	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
+FINAL_SCRIPTS := flow/scripts/upper_layer_rc.tcl
 CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/post_cts_lane.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
 	flow/backend/post_cts_sketch.tcl
+CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
+	flow/backend/post_cts_top.tcl $(foreach block,$(PARTITIONS),build/$(block)/views.hash)
 define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
@@ -138,11 +146,49 @@ build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc build/$(1)/grt.sdc
 
-.PHONY: cts-$(1) grt-$(1)
+build/$(1)/route.hash: build/$(1)/grt.hash FORCE
+	$$(hash_inputs)
+
+build/$(1)/final.hash: build/$(1)/route.hash $(FINAL_SCRIPTS) FORCE
+	$$(hash_inputs)
+
+build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
+	cp build/$(1)/grt.odb $(call BACKEND_RESULTS,$(1))/5_1_grt.odb
+	cp build/$(1)/grt.sdc $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc
+	$(call BACKEND,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call BACKEND_RESULTS,$(1))/5_route.odb $$@
+	cp $(call BACKEND_RESULTS,$(1))/5_route.sdc build/$(1)/route.sdc
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/route.odb
+	cp build/$(1)/route.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
+	cp build/$(1)/route.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
+	$(call BACKEND,$(1)) do-finish do-gds
+	for file in gds v spef sdc; do \
+		cp $(call BACKEND_RESULTS,$(1))/6_final.$$$$file build/$(1)/final.$$$$file || exit 1; \
+	done
+	cp $(call BACKEND_RESULTS,$(1))/6_final.odb $$@
+
+.PHONY: layout-check-$(1)
+layout-check-$(1): build/$(1)/final.odb
+	CHECK_LEVEL=$(1) CHECK_DATABASE=build/$(1)/final.odb \
+		openroad -exit -no_splash scripts/check_layout.tcl
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb
 endef
-$(foreach block,$(PARTITIONS),$(eval $(call backend_rules,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The top's tree and routing read the routed partitions' views
+build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+
+# Targets of the routed levels that sign-off does not measure
+.PHONY: layout-check layout-check-selftest
+layout-check: $(foreach level,$(LEVELS),layout-check-$(level))
+layout-check-selftest:
+	scripts/check_layout_selftest.sh
 
 # Four-state reset run of the top RTL and scan shift through the placed levels
 XCHECK_OUT ?= build/xcheck
@@ -172,9 +218,24 @@ build/$(1)/$(1).lef: build/$(1)/abstract.hash build/$(1)/place.odb
 		|| { tail -20 build/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: abstract-$(1)
+# Views of the routed block, from its extracted parasitics and its tree
+build/$(1)/views.hash: build/$(1)/final.hash flow/scripts/write_abstract.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/views/$(1).lef: build/$(1)/views.hash build/$(1)/final.odb
+	mkdir -p build/$(1)/views
+	for corner in slow fast typical; do \
+		ABSTRACT_LEVEL=$(1) ABSTRACT_CORNER=$$$$corner ABSTRACT_DATABASE=build/$(1)/final.odb ABSTRACT_DIR=build/$(1)/views \
+		ABSTRACT_SPEF=build/$(1)/final.spef ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_abstract.tcl \
+		> build/$(1)/views/abstract_$$$$corner.log 2>&1 \
+		|| { tail -20 build/$(1)/views/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-$(1) views-$(1)
 abstract-$(1): build/$(1)/$(1).lef
 abstract: abstract-$(1)
+views-$(1): build/$(1)/views/$(1).lef
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
@@ -198,5 +259,5 @@ ci:
 	$(MAKE) place-lane_partition
 	signoff run signoff/lane_partition.toml -j 4 --early build/lane_partition/place.odb --out $(CI_OUT)/early_lane
 	$(MAKE) synth-skew_partitioner
-	signoff run signoff/skew_partitioner.toml -j 4 --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
+	signoff run signoff/skew_partitioner.toml -j 4 -D views=. --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
 	@echo "ci: 8 passed, 0 failed"

@@ -3,6 +3,10 @@ include = "signoff/skew_partitioner.limits.toml"
 design = "designs/skew_partitioner.json"
 patience = 4
 
+# Partition views: those of the routed blocks, or "." for the placed ones
+[vars]
+views = "views"
+
 [files]
 synth = "build/skew_partitioner/synth.v"
 odb = "build/skew_partitioner/final.odb"
@@ -22,18 +26,73 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "lane_partition"
-lef = "build/lane_partition/lane_partition.lef"
+lef = "build/lane_partition/$views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
-lib = { slow = "build/lane_partition/lane_partition_slow.lib", fast = "build/lane_partition/lane_partition_fast.lib", typical = "build/lane_partition/lane_partition_typical.lib" }
+lib = { slow = "build/lane_partition/$views/lane_partition_slow.lib", fast = "build/lane_partition/$views/lane_partition_fast.lib", typical = "build/lane_partition/$views/lane_partition_typical.lib" }
 
 [[macro]]
 name = "sketch_partition"
-lef = "build/sketch_partition/sketch_partition.lef"
+lef = "build/sketch_partition/$views/sketch_partition.lef"
 gds = "build/sketch_partition/final.gds"
-lib = { slow = "build/sketch_partition/sketch_partition_slow.lib", fast = "build/sketch_partition/sketch_partition_fast.lib", typical = "build/sketch_partition/sketch_partition_typical.lib" }
+lib = { slow = "build/sketch_partition/$views/sketch_partition_slow.lib", fast = "build/sketch_partition/$views/sketch_partition_fast.lib", typical = "build/sketch_partition/$views/sketch_partition_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through the two-stage reset synchronizer u_core_reset_sync. Test mode bypasses it, so this structure holds in the function mode only."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "Test mode bypasses u_core_reset_sync, so that the pin drives the core reset and the core-in-reset flag directly in scan capture. The SDC bounds its paths to 3 ns in this mode."
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ahb_slave.u_core_reset_sync.stage1"]
+reason = "Core-in-reset flag into the fabric domain through u_ahb_slave.u_core_reset_sync. It is a level that lasts at least 16 core_clk cycles."
+
+# Fabric reset
+[[crossing]]
+scheme = "synchronizer"
+from = ["fabric_rst_n"]
+to = ["u_register_bank.u_fabric_reset_sync.stage1"]
+reason = "Fabric reset flag into the core through u_register_bank.u_fabric_reset_sync. The fabric domain uses fabric_rst_n directly as a synchronous reset, so only this copy crosses."
+
+# Register requests, fabric to core
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ahb_slave.request_toggle"]
+reason = "Request toggle into the core through u_register_bank.u_request_sync. It flips once per access and not again until the acknowledge has returned."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_write_data"]
+reason = "Held request fields, loaded no later than the edge that flips the request toggle and kept until its acknowledge returns. The core captures them once the toggle has passed u_request_sync and request_seen, at least three core_clk periods later, and the SDC bounds their path to one core_clk period."
+
+# Register responses, core to fabric
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_register_bank.acknowledge_toggle"]
+reason = "Acknowledge toggle into the fabric domain through u_ahb_slave.u_acknowledge_sync. It changes once per request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.read_data", "u_register_bank.response_executed"]
+reason = "Read data and response status, written at the edge that changes the acknowledge toggle and kept until the next request. The slave takes them once the toggle has passed u_acknowledge_sync and acknowledge_seen, at least three fabric_clk periods later, and the SDC bounds their path to one core_clk period."
+
+# Unused hot-set index bits of the lanes
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.offer_index[4]", "u_lane*.offer_index[5]", "u_lane*.out_hot_index[4]", "u_lane*.out_hot_index[5]"]
+reason = "Tied low inside the lane partition, whose Liberty gives these pins function 0 and no clock arc. With 16 hot-set entries only index bits 3 to 0 are used."
