@@ -27,7 +27,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CLOCK_GATE_MIN_FLOPS = 8
 export CLOCK_ROOT_PORTS = core_clk
 export CLOCK_GATE_NESTED = 0
-export DATA_ENABLE_INPUTS =
 
 # Timing corners
 export CORNERS = slow fast

@@ -11,9 +11,6 @@ export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
                        $(sort $(wildcard rtl/lane/*.sv))
 export SDC_FILE = constraints/lane_partition/flow.sdc
 
-# Registers enabled from the accept input keep data enables
-export DATA_ENABLE_INPUTS = accept
-
 # Floorplan
 export UTILIZATION_TARGET = 56
 export DIE_WIDTH_UM = $(LANE_WIDTH)

@@ -30,15 +30,6 @@ if {!$::env(CLOCK_GATE_NESTED)} {
   dffunmap -ce-only t:*DFF* @root_flops %d
 }
 
-# Keep data enables on registers whose enable follows a late input
-# The cone stops at register outputs, so only enables that depend on the
-# input within the cycle are found.
-foreach port $::env(DATA_ENABLE_INPUTS) {
-  select -set late_cone w:$port %co*:-\[Q\]
-  select -set late_flops @late_cone w:* %i %co1:+\[E\] t:*DFF* %i
-  tee -a $::env(REPORTS_DIR)/synth_data_enables.txt select -count @late_flops
-  dffunmap -ce-only @late_flops
-}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_R
 

@@ -125,9 +125,7 @@ module lane_partition
   assign advance_early = reset | (~output_blocked & (~stage3_valid | stage3_accepted));
   assign advance_on_accept = ~output_blocked & stage3_requesting;
 
-  // Accept comes late in the cycle, so it passes one AO21 before the stage enables.
-  // The stage and request registers take data enables rather than clock gates,
-  // because a gate is clocked ahead of its registers and needs its enable early.
+  // Accept comes late in the cycle, so it passes one AO21 before the stage clock gates
   assign advance = advance_early | (advance_on_accept & accept);
   assign request_enable = reset | ~stage3_requesting | accept;
 
@@ -147,29 +145,39 @@ module lane_partition
   );
 
   // Stage 1 registers
+  logic                   stage1_key_clock;
+  logic                   stage1_row_id_clock;
   logic [KEY_BITS-1:0]    stage1_key;
   logic [ROW_ID_BITS-1:0] stage1_row_id;
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      if (reset) begin
-        stage1_valid <= 1'b0;
-      end else begin
-        stage1_valid <= head_valid;
-      end
+  clock_gate u_gate_stage1_key (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_key_clock)
+  );
+
+  clock_gate u_gate_stage1_row_id (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_row_id_clock)
+  );
+
+  always_ff @(posedge stage1_key_clock) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= head_valid;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage1_key <= head_key;
-    end
+  always_ff @(posedge stage1_key_clock) begin
+    stage1_key <= head_key;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage1_row_id <= head_row_id;
-    end
+  always_ff @(posedge stage1_row_id_clock) begin
+    stage1_row_id <= head_row_id;
   end
 
   // Hash each row
@@ -206,6 +214,10 @@ module lane_partition
   );
 
   // Stage 2 registers
+  logic                      stage2_key_clock;
+  logic                      stage2_row_id_clock;
+  logic                      stage2_word_clock;
+  logic                      stage2_compare_clock;
   logic [KEY_BITS-1:0]       stage2_key;
   logic [ROW_ID_BITS-1:0]    stage2_row_id;
   logic [ROWS*BANK_BITS-1:0] stage2_bank;
@@ -215,42 +227,60 @@ module lane_partition
   logic [SPLITTERS-1:0]      stage2_high_equal;
   logic [SPLITTERS-1:0]      stage2_low_at_or_below;
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      if (reset) begin
-        stage2_valid <= 1'b0;
-      end else begin
-        stage2_valid <= stage1_valid;
-      end
+  clock_gate u_gate_stage2_key (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_key_clock)
+  );
+
+  clock_gate u_gate_stage2_row_id (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_row_id_clock)
+  );
+
+  clock_gate u_gate_stage2_word (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_word_clock)
+  );
+
+  clock_gate u_gate_stage2_compare (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_compare_clock)
+  );
+
+  always_ff @(posedge stage2_key_clock) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage2_key <= stage1_key;
-      stage2_bank <= stage1_bank;
-      stage2_slot <= stage1_slot;
-    end
+  always_ff @(posedge stage2_key_clock) begin
+    stage2_key <= stage1_key;
+    stage2_bank <= stage1_bank;
+    stage2_slot <= stage1_slot;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage2_row_id <= stage1_row_id;
-    end
+  always_ff @(posedge stage2_row_id_clock) begin
+    stage2_row_id <= stage1_row_id;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage2_word <= stage1_word;
-      stage2_high_below <= stage1_high_below;
-    end
+  always_ff @(posedge stage2_word_clock) begin
+    stage2_word <= stage1_word;
+    stage2_high_below <= stage1_high_below;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage2_high_equal <= stage1_high_equal;
-      stage2_low_at_or_below <= stage1_low_at_or_below;
-    end
+  always_ff @(posedge stage2_compare_clock) begin
+    stage2_high_equal <= stage1_high_equal;
+    stage2_low_at_or_below <= stage1_low_at_or_below;
   end
 
   // Count the range bucket
@@ -280,6 +310,8 @@ module lane_partition
   );
 
   // Stage 3 registers
+  logic                      stage3_key_clock;
+  logic                      stage3_row_id_clock;
   logic [KEY_BITS-1:0]       stage3_key;
   logic [ROW_ID_BITS-1:0]    stage3_row_id;
   logic [ROWS*BANK_BITS-1:0] stage3_bank;
@@ -288,33 +320,41 @@ module lane_partition
   logic [HOT_INDEX_BITS-1:0] stage3_hot_index;
   logic [TAG_BITS-1:0]       stage3_tag;
 
+  clock_gate u_gate_stage3_key (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_key_clock)
+  );
+
+  clock_gate u_gate_stage3_row_id (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_row_id_clock)
+  );
+
   // Issue tags in order, one per tuple that leaves
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      if (reset) begin
-        stage3_valid <= 1'b0;
-        stage3_tag <= '0;
-      end else begin
-        stage3_valid <= stage2_valid;
-        stage3_tag <= stage3_tag + TAG_BITS'(stage3_valid);
-      end
+  always_ff @(posedge stage3_key_clock) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+      stage3_tag <= '0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      stage3_tag <= stage3_tag + TAG_BITS'(stage3_valid);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage3_key <= stage2_key;
-      stage3_bank <= stage2_bank;
-      stage3_bucket <= stage2_bucket;
-      stage3_hot <= stage2_hot;
-      stage3_hot_index <= stage2_hot_index;
-    end
+  always_ff @(posedge stage3_key_clock) begin
+    stage3_key <= stage2_key;
+    stage3_bank <= stage2_bank;
+    stage3_bucket <= stage2_bucket;
+    stage3_hot <= stage2_hot;
+    stage3_hot_index <= stage2_hot_index;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      stage3_row_id <= stage2_row_id;
-    end
+  always_ff @(posedge stage3_row_id_clock) begin
+    stage3_row_id <= stage2_row_id;
   end
 
   assign req_tag = stage3_tag;
@@ -322,6 +362,7 @@ module lane_partition
   // Request registers
   logic [TAGS-1:0]       tag_available;
   logic [TAG_BITS-1:0]   next_tag;
+  logic                  request_clock;
   logic                  requesting_next;
   logic [ROWS*BANKS-1:0] bank_next;
 
@@ -340,30 +381,33 @@ module lane_partition
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (request_enable) begin
-      if (reset) begin
-        stage3_requesting <= 1'b0;
-        stage3_accepted <= 1'b0;
-        req_bank <= '0;
-      end else if (request_load) begin
-        stage3_requesting <= requesting_next;
-        stage3_accepted <= 1'b0;
-        req_bank <= bank_next;
-      end else begin
-        stage3_requesting <= requesting_next;
-        stage3_accepted <= stage3_accepted | stage3_requesting;
-        req_bank <= bank_next;
-      end
+  clock_gate u_gate_request (
+    .clk       (core_clk),
+    .enable    (request_enable),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (reset) begin
+      stage3_requesting <= 1'b0;
+      stage3_accepted <= 1'b0;
+      req_bank <= '0;
+    end else if (request_load) begin
+      stage3_requesting <= requesting_next;
+      stage3_accepted <= 1'b0;
+      req_bank <= bank_next;
+    end else begin
+      stage3_requesting <= requesting_next;
+      stage3_accepted <= stage3_accepted | stage3_requesting;
+      req_bank <= bank_next;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (request_enable) begin
-      if (request_load) begin
-        req_word <= stage2_word;
-        req_slot <= stage2_slot;
-      end
+  always_ff @(posedge request_clock) begin
+    if (request_load) begin
+      req_word <= stage2_word;
+      req_slot <= stage2_slot;
     end
   end
 
@@ -387,7 +431,23 @@ module lane_partition
   assign stage3_out_bucket = stage3_hot ? stage3_bucket + stage3_offset : stage3_bucket;
 
   // Output registers
+  logic                stage4_key_clock;
+  logic                stage4_row_id_clock;
   logic [TAG_BITS-1:0] stage4_tag;
+
+  clock_gate u_gate_stage4_key (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_key_clock)
+  );
+
+  clock_gate u_gate_stage4_row_id (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_row_id_clock)
+  );
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -399,20 +459,16 @@ module lane_partition
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      out_key <= stage3_key;
-      out_bucket <= stage3_out_bucket;
-      out_hot <= stage3_hot;
-      out_hot_index <= stage3_hot_index;
-      stage4_tag <= stage3_tag;
-    end
+  always_ff @(posedge stage4_key_clock) begin
+    out_key <= stage3_key;
+    out_bucket <= stage3_out_bucket;
+    out_hot <= stage3_hot;
+    out_hot_index <= stage3_hot_index;
+    stage4_tag <= stage3_tag;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      out_row_id <= stage3_row_id;
-    end
+  always_ff @(posedge stage4_row_id_clock) begin
+    out_row_id <= stage3_row_id;
   end
 
   // Collect the counts
