@@ -119,7 +119,7 @@ BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
 FINAL_SCRIPTS := flow/scripts/upper_layer_rc.tcl
-CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/post_cts_lane.tcl
+CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_lane.tcl flow/backend/post_cts_lane.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
 	flow/backend/post_cts_sketch.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
@@ -189,6 +189,13 @@ build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block
 layout-check: $(foreach level,$(LEVELS),layout-check-$(level))
 layout-check-selftest:
 	scripts/check_layout_selftest.sh
+
+# Port traces of the sustained workloads against the frozen RTL
+FROZEN ?= rtl-freeze
+COMPARE_TRACES_OUT ?= build/compare_traces
+.PHONY: compare-traces
+compare-traces:
+	python3 scripts/compare_traces.py $(FROZEN) --out $(COMPARE_TRACES_OUT)
 
 # Four-state reset run of the top RTL and scan shift through the placed levels
 XCHECK_OUT ?= build/xcheck

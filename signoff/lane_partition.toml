@@ -34,21 +34,21 @@ load_ff = 4.0
 [[timing.port]]
 name = "accept"
 modes = ["func"]
-input_ns = [0.0, 0.900]
+input_ns = [0.020, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "ret_*"
 modes = ["func"]
-input_ns = [0.0, 0.510]
+input_ns = [0.020, 0.510]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.353]
+input_ns = [0.020, 0.353]
 output_ns = [0.0, 0.353]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -56,7 +56,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.345]
+input_ns = [0.020, 0.345]
 output_ns = [0.0, 0.906]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
