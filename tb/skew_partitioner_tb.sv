@@ -89,6 +89,7 @@ module skew_partitioner_tb;
   logic [31:0] ahb_hrdata;
 
   // Scan held off, synchronizer bypass only where a run asks for it
+  logic scan_en = 1'b0;
   logic [18:0] scan_in = '0;
   logic test_mode = 1'b0;
   logic [18:0] scan_out;
@@ -139,7 +140,7 @@ module skew_partitioner_tb;
     .fabric_clk       (fabric_clk),
     .core_rst_n       (core_rst_n),
     .fabric_rst_n     (fabric_rst_n),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
@@ -441,6 +442,41 @@ module skew_partitioner_tb;
     end
   end
 
+  // Port trace on request
+  // Lines go to the log, because the bench writes no files.
+  bit trace_ports = 1'b0;
+
+  initial begin
+    string header;
+    trace_ports = $test$plusargs("trace_ports");
+    if (trace_ports) begin
+      header = "TRACE cycle core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode scan_in scan_out";
+      for (int lane = 0; lane < lane_total; lane++) begin
+        header = {header, $sformatf(" in%0d_valid in%0d_ready in%0d_key in%0d_row_id", lane, lane, lane, lane)};
+        header = {header, $sformatf(" out%0d_valid out%0d_ready out%0d_key out%0d_row_id", lane, lane, lane, lane)};
+        header = {header, $sformatf(" out%0d_bucket out%0d_hot out%0d_hot_index", lane, lane, lane)};
+      end
+      header = {header, " ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready"};
+      header = {header, " ahb_hreadyout ahb_hresp ahb_hrdata"};
+      $display("%s", header);
+    end
+  end
+
+  function automatic void trace_cycle();
+    string line;
+    line = $sformatf("TRACE %0d %h %h %h %h %h %h %h %h", core_cycle, core_clk, fabric_clk, core_rst_n, fabric_rst_n,
+                     scan_en, test_mode, scan_in, scan_out);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      line = {line, $sformatf(" %h %h %h %h", in_valid[lane], in_ready[lane], in_key[lane], in_row_id[lane])};
+      line = {line, $sformatf(" %h %h %h %h", out_valid[lane], out_ready[lane], out_key[lane], out_row_id[lane])};
+      line = {line, $sformatf(" %h %h %h", out_bucket[lane], out_hot[lane], out_hot_index[lane])};
+    end
+    line = {line, $sformatf(" %h %h %h %h %h %h %h", ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,
+                            ahb_hready)};
+    line = {line, $sformatf(" %h %h %h", ahb_hreadyout, ahb_hresp, ahb_hrdata)};
+    $display("%s", line);
+  endfunction
+
   // Progress
   always @(posedge core_clk) begin
     if (tracking && core_cycle % 2000 == 0 && core_cycle > 0) begin
@@ -645,6 +681,11 @@ module skew_partitioner_tb;
   initial begin
     forever begin
       @(posedge core_strobe);
+
+      // Trace ahead of the checks, so that a failing cycle is still printed
+      if (trace_ports) begin
+        trace_cycle();
+      end
       for (int lane = 0; lane < lane_total; lane++) begin
         monitor_lane(lane);
       end
