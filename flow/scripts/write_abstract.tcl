@@ -40,10 +40,36 @@ puts $file [join $kept "\n"]
 close $file
 read_sdc $sdc
 
-# Placement parasitics, ideal clocks
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Extracted parasitics and the built tree of a routed block, else placement
+# parasitics and ideal clocks
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
+
+# Record the block's insertion delay for the top's clock tree
+# The mean rising arrival over its register and macro clock pins, in ps.
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![info exists arrivals] || [llength $arrivals] == 0} {
+    error "no register clock pin found in $level"
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file [open $output/${level}_${corner}_latency.txt w]
+  puts $file [format "mean %.1f min %.1f max %.1f pins %d" $mean [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+  close $file
+  puts [format "Insertion delay of %s at the %s corner: mean %.1f ps over %d pins" $level $corner $mean [llength $arrivals]]
+}
 
 # Find the outputs driven by tie cells
 set tied {}

@@ -1,0 +1,148 @@
+# Partition clock feeds, then repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints against the tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# Mean arrival over the top's own core clock registers
+proc top_register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in {lane_partition sketch_partition}} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register of the top on core_clk"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Add one clock buffer on a net and return its output net
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set instance [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$instance findITerm A] connect $input
+  [$instance findITerm Y] connect $output
+  return $output
+}
+
+# Move every load of a net onto another net, except the named instances
+proc move_loads {from to keep} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $keep} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+
+# Block insertion delays at the slow corner
+set latency {}
+foreach master {lane_partition sketch_partition} {
+  set file [open build/$master/views/${master}_slow_latency.txt]
+  dict set latency $master [lindex [gets $file] 1]
+  close $file
+  puts [format "Insertion delay of %s: %.1f ps" $master [dict get $latency $master]]
+}
+
+# Place the feed root next to the clock port
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set box [$port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+set root_y [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+set feed_root [add_clock_buffer clock_feed_root BUFx12_ASAP7_75t_L $root_x $root_y $port_net]
+
+# Give each partition pin a head buffer just outside the block
+set feeds {}
+foreach entry $::partition_clock_pins {
+  lassign $entry name master
+  set instance [$block findInst $name]
+  set iterm [$instance findITerm core_clk]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set outline [$instance getBBox]
+  set step [expr {2 * $dbu}]
+  set distances [list \
+    [expr {abs($pin_x - [$outline xMin])}] [expr {abs([$outline xMax] - $pin_x)}] \
+    [expr {abs($pin_y - [$outline yMin])}] [expr {abs([$outline yMax] - $pin_y)}]]
+  set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+  set x [lindex [list [expr {[$outline xMin] - $step}] [expr {[$outline xMax] + $step / 4}] $pin_x $pin_x] $side]
+  set y [lindex [list $pin_y $pin_y [expr {[$outline yMin] - $step}] [expr {[$outline yMax] + $step / 4}]] $side]
+  set head [add_clock_buffer clock_feed_${name} BUFx12_ASAP7_75t_L $x $y $feed_root]
+  $iterm connect $head
+  dict set feeds $name [list $master $head $x $y 0]
+}
+estimate_parasitics -placement
+
+# Delay the top's tree until no feed must arrive before its head buffer
+set top_mean [top_register_mean]
+set needed 0.0
+dict for {name feed} $feeds {
+  set target [expr {$top_mean - [dict get $latency [lindex $feed 0]]}]
+  set needed [expr {max($needed, [pin_arrival $name/core_clk] - $target)}]
+}
+puts [format "Top registers at %.1f ps; the tree needs %.1f ps more" $top_mean $needed]
+set tree_net $port_net
+set stages 0
+set start_mean $top_mean
+while {$needed > 10.0 && [top_register_mean] - $start_mean < $needed - 5.0} {
+  if {$stages == 40} {
+    error "the top's tree is still early after 40 delay stages"
+  }
+  set delayed [add_clock_buffer clock_root_delay_$stages BUFx4_ASAP7_75t_L $root_x [expr {$root_y - ($stages + 1) * $dbu / 2}] $tree_net]
+  move_loads $tree_net $delayed [list clock_root_delay_$stages clock_feed_root]
+  set tree_net $delayed
+  incr stages
+  estimate_parasitics -placement
+}
+set top_mean [top_register_mean]
+puts [format "Top registers at %.1f ps after %d delay stages" $top_mean $stages]
+
+# Lengthen each feed until its block's registers line up with the top's
+dict for {name feed} $feeds {
+  lassign $feed master head x y count
+  set target [expr {$top_mean - [dict get $latency $master]}]
+  set pin [[$block findInst $name] findITerm core_clk]
+  while {[pin_arrival $name/core_clk] < $target - 5.0} {
+    if {$count == 40} {
+      error "the feed of $name is still early after 40 stages"
+    }
+    set net [$pin getNet]
+    set delayed [add_clock_buffer clock_feed_${name}_delay_$count BUFx4_ASAP7_75t_L $x $y $net]
+    $pin disconnect
+    $pin connect $delayed
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "Feed of %s: %d delay stages, pin at %.1f ps against %.1f, registers %.1f ps from the top's" \
+    $name $count [pin_arrival $name/core_clk] $target \
+    [expr {[pin_arrival $name/core_clk] + [dict get $latency $master] - $top_mean}]]
+}
+
+# Legalize the feeds and repair
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
