@@ -190,6 +190,17 @@ layout-check: $(foreach level,$(LEVELS),layout-check-$(level))
 layout-check-selftest:
 	scripts/check_layout_selftest.sh
 
+# Flat timing across the hierarchy from each level's routed netlist and SPEF
+FLAT_TIMING_OUT ?= build/flat_timing
+.PHONY: flat-timing
+flat-timing: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --out $(FLAT_TIMING_OUT)
+
+# Every level to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh
+
 # Port traces of the sustained workloads against the frozen RTL
 FROZEN ?= rtl-freeze
 COMPARE_TRACES_OUT ?= build/compare_traces

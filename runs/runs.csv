@@ -8,3 +8,9 @@ skew_partitioner_placement_1,skew_partitioner,detailed placement,23.7,0.0,0.7,0.
 lane_partition_clock_tree_1,lane_partition,clock tree (stopped by RSZ-0060),-160.4,-889.1,-15.1,not run,not run,not written
 lane_partition_clock_tree_2,lane_partition,global route,-163.8,-932.9,9.9,0,not run,2922
 sketch_partition_clock_tree_1,sketch_partition,clock tree (stopped in hold repair),0.2,0.0,-44.7,not run,not run,not written
+lane_partition_clock_tree_3a,lane_partition,clock tree (gates without nesting),-68.1,-646.3,10.0,not run,not run,not written
+lane_partition_clock_tree_3b,lane_partition,clock tree (data enables),-83.5,-35875.4,10.0,not run,not run,not written
+lane_partition_clock_tree_3c,lane_partition,clock tree (clones of 16),-46.2,-1387.1,10.0,not run,not run,not written
+lane_partition_clock_tree_3d,lane_partition,clock tree (leaf gates at the mean),-13.7,-187.8,10.0,not run,not run,not written
+lane_partition_clock_tree_3e,lane_partition,clock tree (stage gates +15 ps),-7.5,-13.4,10.0,not run,not run,not written
+sketch_partition_clock_tree_2,sketch_partition,clock tree,0.2,0.0,6.2,not run,not run,not written

@@ -13,7 +13,8 @@ import sys
 import numpy
 
 parser = argparse.ArgumentParser()
-parser.add_argument("levels", nargs="+", help="levels whose build/LEVEL/place.odb is checked")
+parser.add_argument("levels", nargs="+", help="levels whose build/LEVEL/STAGE.odb is checked")
+parser.add_argument("--stage", default="place", choices=["place", "final"], help="database of each level")
 parser.add_argument("--out", default="build/scan_shift", help="folder for the netlists")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
                     help="simulate this netlist instead of writing one from the database")
@@ -223,9 +224,9 @@ def read_netlist(path):
 
 # Netlist of each level
 def write_netlist(level):
-    database = f"build/{level}/place.odb"
+    database = f"build/{level}/{arguments.stage}.odb"
     if not os.path.exists(database):
-        sys.exit(f"scan_shift: FAIL {database} is missing (make place-{level})")
+        sys.exit(f"scan_shift: FAIL {database} is missing (make {arguments.stage}-{level})")
     path = os.path.join(arguments.out, f"{level}.v")
     log_path = os.path.join(arguments.out, f"{level}_netlist.log")
     environment = dict(os.environ, NETLIST_DATABASE=database, NETLIST_FILE=path)

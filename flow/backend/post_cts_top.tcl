@@ -56,7 +56,7 @@ proc move_loads {from to keep} {
 # Block insertion delays at the slow corner
 set latency {}
 foreach master {lane_partition sketch_partition} {
-  set file [open build/$master/views/${master}_slow_latency.txt]
+  set file [open [string map [list %LEVEL% $master] $::env(PARTITION_LATENCY)]]
   dict set latency $master [lindex [gets $file] 1]
   close $file
   puts [format "Insertion delay of %s: %.1f ps" $master [dict get $latency $master]]
@@ -71,7 +71,41 @@ set root_x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, ([$box xMin] + 
 set root_y [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
 set feed_root [add_clock_buffer clock_feed_root BUFx12_ASAP7_75t_L $root_x $root_y $port_net]
 
-# Give each partition pin a head buffer just outside the block
+# Lay a repeated clock wire along waypoints and return its last net
+# A repeater stands at least every so many um, and at the last waypoint.
+proc add_repeated_path {name net points {spacing_um 45}} {
+  set spacing [expr {$spacing_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set count 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($spacing))))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+      set net [add_clock_buffer ${name}_$count BUFx12_ASAP7_75t_L $x $y $net]
+      incr count
+    }
+  }
+  return $net
+}
+
+# Find the channel under the sketch
+foreach entry $::partition_clock_pins {
+  lassign $entry name master
+  set outline [[$block findInst $name] getBBox]
+  if {$master eq "sketch_partition"} {
+    set sketch_bottom [$outline yMin]
+  } else {
+    set lane_top [$outline yMax]
+  }
+}
+set channel_y [expr {($sketch_bottom + $lane_top) / 2}]
+set trunk {}
+
+# Feed each partition pin over a repeated path to a point just outside it
+# The lanes' feeds run down over the sketch to the channel under it, along
+# the channel and down the channel east of each lane.
 set feeds {}
 foreach entry $::partition_clock_pins {
   lassign $entry name master
@@ -81,14 +115,23 @@ foreach entry $::partition_clock_pins {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set outline [$instance getBBox]
-  set step [expr {2 * $dbu}]
+  set step [expr {$dbu}]
   set distances [list \
     [expr {abs($pin_x - [$outline xMin])}] [expr {abs([$outline xMax] - $pin_x)}] \
     [expr {abs($pin_y - [$outline yMin])}] [expr {abs([$outline yMax] - $pin_y)}]]
   set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-  set x [lindex [list [expr {[$outline xMin] - $step}] [expr {[$outline xMax] + $step / 4}] $pin_x $pin_x] $side]
-  set y [lindex [list $pin_y $pin_y [expr {[$outline yMin] - $step}] [expr {[$outline yMax] + $step / 4}]] $side]
-  set head [add_clock_buffer clock_feed_${name} BUFx12_ASAP7_75t_L $x $y $feed_root]
+  set x [lindex [list [expr {[$outline xMin] - $step}] [expr {[$outline xMax] + $step}] $pin_x $pin_x] $side]
+  set y [lindex [list $pin_y $pin_y [expr {[$outline yMin] - $step}] [expr {[$outline yMax] + $step}]] $side]
+  if {$pin_y > $sketch_bottom} {
+    set head [add_repeated_path clock_feed_${name} $feed_root [list [list $root_x $root_y] [list $x $y]]]
+  } else {
+    if {$trunk eq {}} {
+      # No cell fits over the sketch, so the trunk crosses it unrepeated
+      set trunk [add_repeated_path clock_feed_trunk $feed_root [list [list $root_x $root_y] [list $root_x $channel_y]] 1000]
+    }
+    set head [add_repeated_path clock_feed_${name} $trunk \
+      [list [list $root_x $channel_y] [list $x $channel_y] [list $x $y]]]
+  }
   $iterm connect $head
   dict set feeds $name [list $master $head $x $y 0]
 }

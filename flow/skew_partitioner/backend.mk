@@ -12,3 +12,4 @@ export ADDITIONAL_GDS = build/lane_partition/final.gds build/sketch_partition/fi
 # Partition clock feeds
 export PRE_CTS_TCL = flow/backend/pre_cts_top.tcl
 export POST_CTS_TCL = flow/backend/post_cts_top.tcl
+export PARTITION_LATENCY = build/%LEVEL%/views/%LEVEL%_slow_latency.txt

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Sign-off of every level
+
+set -u
+out=${SIGNOFF_OUT:-build/signoff_all}
+jobs=${SIGNOFF_JOBS:-4}
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failures=0
+
+# Record one step's result
+record() {
+  local name=$1 status=$2 detail=$3
+  printf '%-28s %-5s %s\n' "$name" "$status" "$detail" | tee -a "$summary"
+  if [ "$status" != PASS ]; then
+    failures=$((failures + 1))
+  fi
+}
+
+# Run one step, logging its output
+step() {
+  local name=$1
+  shift
+  echo "signoff_all: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    record "$name" PASS "$(tail -1 "$out/$name.log")"
+  else
+    record "$name" FAIL "$(tail -1 "$out/$name.log")"
+  fi
+}
+
+# Build every level to GDS
+for level in lane_partition sketch_partition skew_partitioner; do
+  step "build_$level" make "final-$level"
+done
+for level in lane_partition sketch_partition; do
+  step "views_$level" make "views-$level"
+done
+
+# Run the sign-off command on each level
+for level in lane_partition sketch_partition skew_partitioner; do
+  echo "signoff_all: signoff $level"
+  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" > "$out/signoff_$level.log" 2>&1
+  verdict=$(grep -E '^SIGNOFF ' "$out/signoff_$level.log" | tail -1)
+  case $verdict in
+    "SIGNOFF PASS"*) record "signoff_$level" PASS "$verdict" ;;
+    *) record "signoff_$level" FAIL "${verdict:-no verdict, see $out/signoff_$level.log}" ;;
+  esac
+done
+
+# Run the project's own checks
+step xcheck make xcheck XCHECK_OUT="$out/xcheck"
+step scan_shift python3 scripts/scan_shift.py lane_partition sketch_partition skew_partitioner \
+  --stage final --out "$out/scan_shift"
+step layout_check make layout-check
+step layout_check_selftest make layout-check-selftest
+step flat_timing make flat-timing FLAT_TIMING_OUT="$out/flat_timing"
+step compare_traces make compare-traces COMPARE_TRACES_OUT="$out/compare_traces"
+
+echo "signoff_all: $failures failed, summary in $summary"
+[ "$failures" -eq 0 ]
