@@ -285,7 +285,10 @@ Uncertainty 35, OCV about 45, skew between lane and sketch up to 50  130
 **Total**                                                            1,085
 ===================================================================  ======
 
-The loop leaves 91 ps of slack. It ends at the lane's own registers because the
+The loop leaves 91 ps of slack. The gate line assumed gates clocked at most
+100 ps ahead of their registers. The tree builder clocked them 125 ps ahead
+with ICGx1 (RVT), so the accept gates are built as described under "Clock
+tree". It ends at the lane's own registers because the
 L0 skid buffer keeps the accept out of the top. The 50 ps skew between a lane
 and the sketch is tighter than the 100 ps allowed across the hierarchy and is
 planned in the clock tree below.
@@ -366,6 +369,13 @@ Sketch     ``clear_done`` output                        Leave by 235 ps (906 ps)
 Both       ``scan_en``, ``scan_in``, ``scan_out``       353 ps in and out               30% of 1,176 ps
 Both       Every port, shift mode                       3,000 ps in and out             30% of 10 ns
 =========  ===========================================  ==============================  =========================
+
+For hold, every lane input is held 20 ps past the reference edge, since each
+is driven from a register of the sketch or the top whose clock to output at
+FF is about 20 ps. Every other minimum delay is zero. The held inputs took
+the lane's hold buffers from about 3,000 to about 2,700 at the clock tree
+("Lane partition clock tree, accept gates"), and flat timing checks the
+real paths.
 
 The ECO revision of the sketch takes the 150 ps reserve, so its accept must
 leave by 850 ps (291 ps output delay), with the lanes unchanged. The partition
@@ -521,15 +531,31 @@ sketch pins above it.
 Clock tree
 ----------
 
-``core_clk`` enters near the middle of the north edge. Each partition builds its
-own tree to one insertion delay, set by the sketch as the larger partition.
-The lanes are built to that delay within 20 ps. The top tree reaches the five
-partition clock pins within 20 ps of each other and balances its own flops
-against the partition insertion delay. That leaves 10 ps of the 50 ps between a
-lane and the sketch for OCV on the trees, and keeps the skew across the
-hierarchy, measured flat, within 100 ps. Macro clock pins are taken off the
-macro tree and hung on the register tree. ``fabric_clk`` stays in the north
-strip.
+``core_clk`` enters near the middle of the north edge. Each partition builds
+its own tree from its clock pin, and its insertion delay (the mean rising
+arrival over its registers and macro clock pins) is written beside its
+timing views. The top takes the partition clock pins off its net before the
+tree builder runs, builds its own tree, and then gives every partition pin a
+feed of its own: a repeated path from a root buffer at the port, over the
+sketch to the channel under it for the lanes, and a chain of delay buffers
+at the pin. Each feed is lengthened until the partition's registers, one
+insertion delay behind its pin, line up with the top's registers within a
+buffer delay. Where a partition needs its pin earlier than its feed can
+reach it, delay stages at the root of the top's tree make room. The skew
+between a lane and the sketch and across the hierarchy is measured flat
+(``make flat-timing``).
+
+Inside the sketch, the macro clock pins are taken off the net before the
+tree and hung on the nearest leaf of the register tree after it. Inside a
+lane, each clock gate whose enable follows the accept input is cloned per
+cluster of 16 registers. After the tree, every such gate (ICGx2, SLVT, 34 ps
+of enable setup at SS) drives its cluster directly, and clock delay buffers
+ahead of it bring its registers to the register mean (15 ps later for the
+stage gates). The tree builder would otherwise put two buffer levels behind
+each gate and clock it 125 ps ahead of the register mean, which its enable
+could not meet. Synthesis adds no gate behind one of the RTL's own gates,
+except in the sketch, where the data enables that would replace them cost
+about 9,000 cells. ``fabric_clk`` stays in the north strip.
 
 Scan
 ----
