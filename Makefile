@@ -123,7 +123,7 @@ CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
 	flow/backend/post_cts_sketch.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
-	flow/backend/post_cts_top.tcl $(foreach block,$(PARTITIONS),build/$(block)/views.hash)
+	flow/backend/post_cts_top.tcl $(foreach block,$(PARTITIONS),build/$(block)/grt_views.hash)
 define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
@@ -181,8 +181,10 @@ final-$(1): build/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-# The top's tree and routing read the routed partitions' views
-build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+# The top's tree and routing read the globally routed partitions' views, and
+# its GDS the routed partitions'
+build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/grt_views/$(block).lef)
+build/$(TOP)/final.odb: $(foreach block,$(PARTITIONS),build/$(block)/final.odb)
 
 # Targets of the routed levels that sign-off does not measure
 .PHONY: layout-check layout-check-selftest
@@ -250,7 +252,23 @@ build/$(1)/views/$(1).lef: build/$(1)/views.hash build/$(1)/final.odb
 		|| { tail -20 build/$(1)/views/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: abstract-$(1) views-$(1)
+# Views of the globally routed block, which the top's tree and routing use
+# while the block is in detailed routing
+build/$(1)/grt_views.hash: build/$(1)/grt.hash flow/scripts/write_abstract.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/grt_views/$(1).lef: build/$(1)/grt_views.hash build/$(1)/grt.odb
+	mkdir -p build/$(1)/grt_views
+	for corner in slow fast typical; do \
+		ABSTRACT_LEVEL=$(1) ABSTRACT_CORNER=$$$$corner ABSTRACT_DATABASE=build/$(1)/grt.odb ABSTRACT_DIR=build/$(1)/grt_views \
+		ABSTRACT_GLOBAL_ROUTE=1 ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_abstract.tcl \
+		> build/$(1)/grt_views/abstract_$$$$corner.log 2>&1 \
+		|| { tail -20 build/$(1)/grt_views/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-$(1) views-$(1) grt-views-$(1)
+grt-views-$(1): build/$(1)/grt_views/$(1).lef
 abstract-$(1): build/$(1)/$(1).lef
 abstract: abstract-$(1)
 views-$(1): build/$(1)/views/$(1).lef

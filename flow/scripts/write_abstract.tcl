@@ -40,10 +40,15 @@ puts $file [join $kept "\n"]
 close $file
 read_sdc $sdc
 
-# Extracted parasitics and the built tree of a routed block, else placement
-# parasitics and ideal clocks
+# Extracted parasitics and the built tree of a routed block, global-route
+# parasitics of a globally routed one, else placement parasitics and ideal
+# clocks
 if {[info exists ::env(ABSTRACT_SPEF)]} {
   read_spef $::env(ABSTRACT_SPEF)
+  set_propagated_clock [all_clocks]
+} elseif {[info exists ::env(ABSTRACT_GLOBAL_ROUTE)]} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
   set_propagated_clock [all_clocks]
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -53,7 +58,7 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 
 # Record the block's insertion delay for the top's clock tree
 # The mean rising arrival over its register and macro clock pins, in ps.
-if {[info exists ::env(ABSTRACT_SPEF)]} {
+if {[info exists ::env(ABSTRACT_SPEF)] || [info exists ::env(ABSTRACT_GLOBAL_ROUTE)]} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
