@@ -60,18 +60,19 @@ does not depend on ``HOT_ENTRIES``.
 ================  ==========================  ====================  ===============================
 Level             Module and instances        Cells planned         Cells from synthesis
 ================  ==========================  ====================  ===============================
-Top               ``skew_partitioner``        11,000 of its own     23,338 of its own, of which
+Top               ``skew_partitioner``        11,000 of its own     23,348 of its own, of which
                                                                     4,452 flops and 102 clock gates
-Lane partition    ``lane_partition``,         20,000 each           12,360 each, of which 4,061
+Lane partition    ``lane_partition``,         20,000 each           12,542 each, of which 4,061
                   ``u_lane0`` to ``u_lane3``                        flops
 Sketch partition  ``sketch_partition``,       24,000 and 24 macros  77,644, of which 12,218 flops,
                   ``u_sketch``                                      408 clock gates and 24 macros
-**Total**                                     115,000               150,422
+**Total**                                     115,000               151,160
 ================  ==========================  ====================  ===============================
 
-The figures are from the flow's synthesis of each level, as recorded in the
-runs "Lane partition placement", "Sketch partition placement" and "Top level
-placement". The total exceeds the planned 115,000 cells by 35,000. The sketch
+The figures are from the flow's synthesis of each level. Since synthesis
+adds no clock gate behind one of the RTL's own gates in the lane and the top,
+those levels take a few hundred data enables more than in the first
+placements. The total exceeds the planned 115,000 cells by 36,000. The sketch
 is 3.2 times its planned size, because its 24 queues each take four inserts a
 cycle with the same-word merge, while each lane is about two thirds of its
 plan. The design was neither padded nor cut to meet the figure. The sketch

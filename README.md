@@ -15,50 +15,59 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement exist for every level; clock tree, routing, GDS,
-the full `signoff` run and the ECO have not been done yet. Figures below come
-from the sources of commit e2be90d (runs recorded in `runs/`) unless a row says otherwise.
+The design is **not signed off**. Every level has a clock tree; both
+partitions are globally routed without overflow, and the top's global route
+overflows over the partitions. No level has been detail-routed to GDS yet,
+so no whole `signoff` run has been made. The RTL is frozen at tag
+`rtl-freeze` (commit 2c0c2c2): a later RTL change needs a reason from a
+report, a review or a failing test, and must keep the sustained workload's
+port traces equal to the frozen RTL's cycle for cycle (`make compare-traces`).
+Figures below come from commit 2c0c2c2 and the runs recorded in `runs/`
+unless a row says otherwise.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | worst slack after placement: lane +15.4 ps, sketch +19.5 ps, top +23.7 ps (placement parasitics, ideal clocks) | `runs/runs.csv` | open: no clock tree, routing or extraction yet |
-| Accept loop, flat | setup met in flat timing | sketch request to accept +33.4 ps against its 565 ps share; flat timing not run | "Top level placement" | open |
-| Bank read-modify-write loop | one cycle | +136.2 ps inside the sketch after placement (macro view typical only: estimate) | "Top level placement" | open until routed |
-| Hold at SS and FF, 8 ps | met | lane after its trial clock tree: +9.9 ps with 3,842 hold buffers; sketch not yet | "Lane partition clock tree" records | open |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup | constrained; no failing path after top placement | "Top level placement" | open until routed |
-| Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level (sdc, constrained, exceptions, taps) | `constraints/`, CI | met in the constraints; slack open until routed |
-| Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench, "Testbench and mutation checks" | met on RTL |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | after the clock tree (placement parasitics): lane -7.5 ps on six accept gate enables, sketch +0.2 ps, top -5.4 ps on one scan enable; lane -12.2 ps at global route | "Lane partition clock tree, accept gates", "Sketch partition clock tree, second run", "Top level clock tree and first global route" | open |
+| Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
+| Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
+| Hold at SS and FF, 8 ps | met | lane +10 ps with 2,847 hold buffers, sketch +6.2 ps with 7,398, top +10 ps with 5,451 (placement parasitics) | clock tree records | open until extracted |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
+| Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
+| Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
+| Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
-| Size | about 115,000 cells | 150,422 from synthesis (sketch 77,644, lanes 12,360 each, top 23,338) | `doc/specification.rst`, Levels | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | 17.4% of synthesized cells (lane 11.8%, sketch 21.8%, top 14.6%) | synthesis reports | met at synthesis, to be checked after routing |
-| Utilization | lane 56%, sketch 52% | 56.3%, 52% | "Top level placement" | met |
-| Channels between partitions | at most 12 um | 10.8 um | `make check-skew_partitioner` | met |
-| Outline | about 2.5:1 | 390.10 x 172.80 um, 2.26:1 | "Top level placement" | open |
+| Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
+| SLVT share | at most 35% of cells | placed: sketch 16.3%; routed levels not yet measured | `make layout-check` | open until routed |
+| Utilization | lane 56%, sketch 52% | placed 56.3% and 51.9%; lane 66.9% after its tree and hold buffers | `make check-LEVEL`, `make layout-check` | met at placement, open after the tree |
+| Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
+| Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 | "Top level placement" | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed | `flow/` | open |
-| Core skew across the hierarchy | 100 ps | lane trial tree: 77 ps across its registers, clock gates 95 ps ahead of them; flat skew not measured | "Lane partition clock tree" records | open |
+| Routing layers | partitions M6, top M7, M8 and M9 power | partitions route on M2 to M6 at global route; top not routed | `make layout-check` | open |
+| Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 159 ps (357 to 516 ps) at global route | "Top level clock tree and first global route" | open |
+| Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
-| Scan | full scan, every flop but the reset synchronizers | every other flop on chains after placement (lane 2, sketch 8, top 3 chains); a pattern shifts through every chain of the placed netlists | `make check-LEVEL`, `make scan-shift`, "Own checks" | met after placement; capture and shift timing not yet checked |
-| Mutants | 85% and 70% | 27 of 30 (90%), 17 of 20 (85%) | "Testbench and mutation checks" | met |
-| Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck`, "Own checks" | met on RTL |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage` | met |
-| Gate simulation, equivalence, crossings, DRC, LVS, power | pass | not run | | open |
+| Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
+| Mutants | 85% and 70% | 27 of 30 (90%), 17 of 20 (85%) | `signoff --only mutants` | met |
+| Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
+| Gate simulation, equivalence, DRC, LVS, power | pass | not run | | open |
 | Fairness ECO | second revision | not started | | open |
 
-The first clock-tree trial shows the main work ahead: the tree builder clocks
-the clock gates well ahead of their registers, so the lane misses setup by
-164 ps at global route on the gate that the accept drives, and the sketch's
-hold repair did not converge before it was stopped. The gates on the accept
-path must be clocked near the register mean.
+Detailed routing is the current bottleneck. The lane's first detailed route
+reached 15 violations after five iterations in 1 h 35 min on four threads
+and was then stopped by the kernel for lack of memory beside the sketch's
+route, which held 32 GB and had 8,707 violations after two iterations. The
+top's global route overflows where its nets must cross the partitions, which
+leave it only vertical M7; the hot-set table must move next to the register
+bank (see the top's clock tree record).
 
-Known weaknesses: six mutants survive the bench (see the run record); four of
-them change only when a nearly full request queue refuses a lane, which the
-interface specification does not give cycle by cycle. The placer pulls most of
-the hot-set table towards the lanes' offer and broadcast pins instead of the
-north strip, and global routing has not yet shown whether the channels hold
-that traffic.
+Known weaknesses: six mutants survive the bench; four of them change only
+when a nearly full request queue refuses a lane, which the interface
+specification does not give cycle by cycle. The lane's accept gates are
+clocked by the project's own hook after the tree, with delay buffers ahead
+of each gate, and the partition feeds at the top step in delay buffers of
+about 20 ps, so a feed can overshoot its target by that much.
 
 ## Building and testing
 
@@ -72,6 +81,10 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | clock tree, global and detailed route, GDS and netlist, and a partition's timing views |
+| `make layout-check`, `make flat-timing` | the targets of the routed levels that sign-off does not measure, and flat timing across the hierarchy |
+| `make compare-traces` | port traces of the sustained workloads against the frozen RTL |
+| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 model/partitioner_model.py --check` | the reference model's self test |
 
