@@ -73,5 +73,77 @@ foreach entry $::macro_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Move late macro clock pins up the register tree
+# A leaf sits at the end of the register tree, and the wire from it to a
+# macro pin puts the macros about 50 ps behind the register mean. A pin more
+# than 15 ps late moves to the input of its leaf buffer's driver while that
+# brings it closer to the mean.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin
+  lappend macro_pins $name/$pin
+}
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] ni $macro_pins} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set register_mean [expr {$total / $count}]
+puts [format "Register mean: %.1f ps" $register_mean]
+for {set round 0} {$round < 4} {incr round} {
+  set moved {}
+  foreach entry $::macro_clock_pins {
+    lassign $entry name pin
+    set lateness [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - $register_mean}]
+    if {$lateness <= 15.0} {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm $pin]
+    set net [$iterm getNet]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    lappend moved [list $name $pin $net $lateness]
+  }
+  if {[llength $moved] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach entry $moved {
+    lassign $entry name pin net lateness
+    set now [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - $register_mean}]
+    if {abs($now) >= abs($lateness)} {
+      set iterm [[$block findInst $name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      incr kept
+    }
+  }
+  estimate_parasitics -placement
+  puts "Round $round: [llength $moved] macro clock pins moved up, $kept kept"
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin
+  puts [format "%s/%s at %.1f ps" $name $pin [get_property [get_pins $name/$pin] arrival_max_rise]]
+}
+
 # Read the constraints against the tree and repair
 source flow/scripts/post_cts.tcl
