@@ -50,7 +50,16 @@ strip but pulls the hot-set table into the channel under the sketch and the
 vertical channels between the lanes, which are full of cells. The register
 bank's reads of the table and its writes of splitters and keys therefore
 cross the sketch, and the channel cells take the horizontal tracks that the
-lane and sketch buses need. The next floorplan must fence the hot-set table
-and the register bank together, keep cells out of the vertical channels
-except for repeaters, and check global route at placement. Detailed routing,
+lane and sketch buses need. A count on the tree's database shows only 149 nets with pins both north
+of the sketch and south of it, so the vertical overflow over the sketch is
+not north-south traffic. It lies along the sketch's south edge, where the
+GCells that hold its pins are partly inside the block. The horizontal
+overflow over the lanes comes from the broadcasts, which enter each lane on
+its west edge: the placer put their buffers in whichever vertical channel
+was nearest the table, so a net such as ``net4625`` (``cam_write_key[3]`` of
+lanes 0 and 1, driven from the channel between lanes 1 and 2) must cross a
+lane, where no horizontal track exists. The next floorplan must keep
+logic out of the vertical channels with soft blockages, so that only
+repeaters and clock feeds stand there, fence the hot-set table, and check
+global route at placement. Detailed routing,
 extraction and sign-off of the top were not run.
