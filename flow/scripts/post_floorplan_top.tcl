@@ -2,5 +2,4 @@
 
 source flow/scripts/scan_replace.tcl
 source flow/scripts/macro_place_top.tcl
-source flow/scripts/channel_blockages_top.tcl
 source flow/scripts/place_pins.tcl
