@@ -16,3 +16,4 @@ lane_partition_clock_tree_3e,lane_partition,clock tree (stage gates +15 ps),-7.5
 sketch_partition_clock_tree_2,sketch_partition,clock tree,0.2,0.0,6.2,not run,not run,not written
 skew_partitioner_clock_tree_1,skew_partitioner,global route (overflow; stopped for memory),-5.4,-9.5,10.0,not converged,not run,not written
 sketch_partition_clock_tree_3,sketch_partition,clock tree (macro pins moved up; taken back),0.1,0.0,-34.6,not run,not run,not written
+skew_partitioner_placement_2,skew_partitioner,detailed placement (channel blockages; taken back),-112.9,-5781.8,not run,16007 (global route alone),not run,not written

@@ -63,3 +63,26 @@ logic out of the vertical channels with soft blockages, so that only
 repeaters and clock feeds stand there, fence the hot-set table, and check
 global route at placement. Detailed routing,
 extraction and sign-off of the top were not run.
+
+A second floorplan tried soft blockages beside and between the lanes. Its
+placement lost 112.9 ps of setup (from met to -112.9 ps, TNS -5,782 ps),
+and a global route of each placed database alone (ten congestion
+iterations, 0.25 layer adjustment, no clock tree) gave:
+
+==============================================  ============  ===============
+Region                                          Without       With blockages
+==============================================  ============  ===============
+Vertical, over the sketch                       9,744         9,806
+Horizontal, over the lanes                      2,847         1,546
+Horizontal, channel under the sketch            2,784         3,381
+Total overflow                                  16,794        16,007
+==============================================  ============  ===============
+
+The blockages were taken back. Most of the vertical overflow over the sketch
+lies on two-pin nets that run straight from the north strip to the channel
+(``net5548``, ``net4917``: a repair buffer at y = 161 um driving a gate at
+y = 68 um), and the router reports those GCells with no vertical capacity,
+although the top's M7 straps cover only about 10% of M7 there (19.6 um of
+200 um at y = 100 um). Why M7 over the sketch reads as full was not found
+in this session; it is the first thing to settle before the top's floorplan
+changes.
