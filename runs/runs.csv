@@ -17,3 +17,7 @@ sketch_partition_clock_tree_2,sketch_partition,clock tree,0.2,0.0,6.2,not run,no
 skew_partitioner_clock_tree_1,skew_partitioner,global route (overflow; stopped for memory),-5.4,-9.5,10.0,not converged,not run,not written
 sketch_partition_clock_tree_3,sketch_partition,clock tree (macro pins moved up; taken back),0.1,0.0,-34.6,not run,not run,not written
 skew_partitioner_placement_2,skew_partitioner,detailed placement (channel blockages; taken back),-112.9,-5781.8,not run,16007 (global route alone),not run,not written
+lane_partition_global_route_3,lane_partition,global route,-12.2,not read,not read,0,not run,not written
+sketch_partition_global_route_2,sketch_partition,global route,-27.4,not read,not read,0,not run,not written
+lane_partition_detailed_route_1,lane_partition,detailed route (15 violations after 5 iterations; stopped for memory),not read,not read,not read,0,15,not written
+sketch_partition_detailed_route_1,sketch_partition,detailed route (8707 violations after 2 iterations; stopped),not read,not read,not read,0,8707,not written
