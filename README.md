@@ -44,7 +44,7 @@ unless a row says otherwise.
 | Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 | "Top level placement" | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
 | Routing layers | partitions M6, top M7, M8 and M9 power | partitions route on M2 to M6 at global route; top not routed | `make layout-check` | open |
-| Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 159 ps (357 to 516 ps) at global route | "Top level clock tree and first global route" | open |
+| Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
@@ -58,6 +58,12 @@ Detailed routing is the current bottleneck. The lane's first detailed route
 reached 15 violations after five iterations in 1 h 35 min on four threads
 and was then stopped by the kernel for lack of memory beside the sketch's
 route, which held 32 GB and had 8,707 violations after two iterations. The
+sketch's route was stopped to give the lane the machine; the lane's second
+route again reached 15 violations (M2 spacing and end-of-line) after five
+iterations and had not finished when this status was written. The sketch's
+clock tree and global route were rebuilt from the committed scripts (setup
++0.2 ps at the tree, -27.4 ps at global route, hold +6.2 ps, no overflow),
+ready for its detailed route. The
 top's global route overflows where its nets must cross the partitions, which
 leave it only vertical M7; the hot-set table must move next to the register
 bank (see the top's clock tree record).
