@@ -21,3 +21,4 @@ lane_partition_global_route_3,lane_partition,global route,-12.2,not read,not rea
 sketch_partition_global_route_2,sketch_partition,global route,-27.4,not read,not read,0,not run,not written
 lane_partition_detailed_route_1,lane_partition,detailed route (15 violations after 5 iterations; stopped for memory),not read,not read,not read,0,15,not written
 sketch_partition_detailed_route_1,sketch_partition,detailed route (8707 violations after 2 iterations; stopped),not read,not read,not read,0,8707,not written
+lane_partition_detailed_route_2,lane_partition,detailed route (15 violations after 5 iterations; 3 during the 7th; stopped at the end of the session),not read,not read,not read,0,15,not written

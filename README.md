@@ -60,7 +60,8 @@ and was then stopped by the kernel for lack of memory beside the sketch's
 route, which held 32 GB and had 8,707 violations after two iterations. The
 sketch's route was stopped to give the lane the machine; the lane's second
 route again reached 15 violations (M2 spacing and end-of-line) after five
-iterations and had not finished when this status was written. The sketch's
+iterations, was down to 3 during its seventh, and was stopped unfinished at
+the end of the session, with each late iteration taking about 27 minutes. The sketch's
 clock tree and global route were rebuilt from the committed scripts (setup
 +0.2 ps at the tree, -27.4 ps at global route, hold +6.2 ps, no overflow),
 ready for its detailed route. The
@@ -83,7 +84,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 47 minutes on 15 cores from an empty build folder): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 46 minutes on 15 cores from an empty build folder in a fresh clone, beside a detailed route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
