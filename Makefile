@@ -149,7 +149,10 @@ build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 build/$(1)/route.hash: build/$(1)/grt.hash FORCE
 	$$(hash_inputs)
 
-build/$(1)/final.hash: build/$(1)/route.hash $(FINAL_SCRIPTS) FORCE
+build/$(1)/eco.hash: build/$(1)/route.hash flow/backend/eco_timing.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
 	$$(hash_inputs)
 
 build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
@@ -159,9 +162,19 @@ build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
 	cp $(call BACKEND_RESULTS,$(1))/5_route.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_route.sdc build/$(1)/route.sdc
 
-build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/route.odb
+# Timing ECO on the routed database: extraction, repair where a check
+# misses its margin, incremental routing
+build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	cp build/$(1)/route.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
 	cp build/$(1)/route.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
+	rm -f $(call BACKEND_RESULTS,$(1))/5_eco.odb $(call BACKEND_RESULTS,$(1))/5_eco.sdc
+	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call BACKEND_RESULTS,$(1))/5_eco.odb $$@
+	cp $(call BACKEND_RESULTS,$(1))/5_eco.sdc build/$(1)/eco.sdc
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/eco.odb
+	cp build/$(1)/eco.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
+	cp build/$(1)/eco.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
 	$(call BACKEND,$(1)) do-finish do-gds
 	for file in gds v spef sdc; do \
 		cp $(call BACKEND_RESULTS,$(1))/6_final.$$$$file build/$(1)/final.$$$$file || exit 1; \
@@ -173,10 +186,11 @@ layout-check-$(1): build/$(1)/final.odb
 	CHECK_LEVEL=$(1) CHECK_DATABASE=build/$(1)/final.odb \
 		openroad -exit -no_splash scripts/check_layout.tcl
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

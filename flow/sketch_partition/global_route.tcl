@@ -3,9 +3,12 @@
 # With the platform's flat 0.25, the sketch's global route put 48% of M2's
 # capacity to use and 15% of M5's, and the first detailed route iteration
 # left 43,000 violations, most of them M2 end-of-line keep-outs next to the
-# cell pins. Less capacity on M2 and M3 moves the longer nets up to M4 to M6.
-set_global_routing_layer_adjustment M2 0.60
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.30
+# cell pins. Less capacity on M2 and M3 moves the longer nets up to M4 to
+# M6. The lane's settings (0.60 on M2, 0.30 on M4) left 76 to 161 gcells of
+# horizontal overflow between the macro rows after 30 extra iterations, so
+# M2 keeps more of its tracks here and M4 and M6 take the rest.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.15
