@@ -1,24 +1,37 @@
-# Timing ECO on the detail-routed database
+# Timing ECO on the detail-routed database: threshold voltage swaps
 #
-# Reads 5_route.odb, extracts it, and reports setup at the slow corner and
-# hold at the fast one against the constraints read after the tree. Where a
-# check misses its margin, it repairs with the extracted parasitics, places
-# the new and resized cells, takes the wires off every net whose pins
-# changed or moved, and routes again incrementally. It writes 5_eco.odb and
-# 5_eco.sdc, unchanged where nothing missed.
+# Reads 5_route.odb and extracts it. Setup at the slow corner and the slew
+# and capacitance limits are judged with the functional constraints
+# (constraints/LEVEL/func.sdc, scan enable held at 0), as sign-off judges
+# them; hold at the fast corner with the scan enable released as well, so
+# that shift paths count.
 #
-# Settings (environment): ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ps.
+# Where setup misses its margin, the combinational cells of the failing
+# paths move to a faster threshold voltage (RVT to LVT to SLVT). The three
+# flavours of an ASAP7 cell share footprint and pins, so the swap needs no
+# placement and no routing, only a new GDS. A swap that takes hold below its
+# margin (or below where it was) is taken back. Slew, capacitance and hold
+# misses that remain are reported, not repaired: the resizer's buffering
+# stops on a database read from disk on this version (RSZ-0074, and a
+# crash in makeBufferedNetGroute).
+#
+# Writes 5_eco.odb and 5_eco.sdc; the database is unchanged where nothing
+# missed. Margins: 5 ps of setup, 10 ps of hold (the flow's hold margin).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set db [ord::get_db]
+set setup_margin 5
+set hold_margin 10
+set max_rounds 20
+set func_sdc constraints/$::env(DESIGN_NAME)/func.sdc
+set scan_enable [get_ports -quiet scan_en]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-read_sdc $::env(CONSTRAINTS_SDC)
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 proc extract {name} {
@@ -26,93 +39,139 @@ proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach scene [get_scenes] {
+    puts "ECO: parasitics of the $scene corner from $spef"
+    read_spef -corner $scene $spef
   }
 }
 
-proc report_slack {label} {
-  set setup [worst_slack -max]
+proc functional {} {
+  global scan_enable
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+}
+
+proc shift_released {} {
+  global scan_enable
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+}
+
+proc worst_hold {} {
+  shift_released
   set hold [worst_slack -min]
-  puts [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
+  functional
+  return $hold
+}
+
+proc report_checks_summary {label} {
+  functional
+  set setup [worst_slack -max]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set hold [worst_hold]
+  puts [format "ECO %s: worst setup %.1f ps (functional), worst hold %.1f ps (scan enable free), %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
+}
+
+# The next faster flavour of a cell, or "" for none
+proc faster_master {name} {
+  global db
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $name]} {
+    return ""
+  }
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set master [$db findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
 }
 
 extract 5_eco_before
-lassign [report_slack "before"] setup hold
+lassign [report_checks_summary "before"] setup hold slew cap
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-  puts "ECO: both checks meet their margins, database unchanged"
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+  puts "ECO: every check meets its margin, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
   exit
 }
 
-# Record every instance's master and place before the repair
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+# The router keeps callbacks on every net of a routed database; it needs its
+# pin access and global routes before any cell changes
+set layers flow/$::env(DESIGN_NAME)/global_route.tcl
+if {[file exists $layers]} {
+  source $layers
 }
+pin_access
+global_route -verbose
 
-remove_fillers
-global_route -start_incremental
-if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-}
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Only new and resized cells move in legalisation
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or moved
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set changed_net([$net getName]) $net
+set swaps 0
+set hold_floor [expr {min($hold, $hold_margin)}]
+for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round} {
+  functional
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {![dict exists $candidates $name]} {
+        dict set candidates $name 1
+      }
     }
   }
-}
-foreach name [array names changed_net] {
-  set wire [$changed_net($name) getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set changed {}
+  foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    set new [faster_master [$old getName]]
+    if {$new eq ""} {
+      continue
+    }
+    $inst swapMaster $new
+    lappend changed [list $inst $old]
+  }
+  if {![llength $changed]} {
+    puts "ECO round $round: no faster flavour left on the failing paths"
+    break
+  }
+  set hold_now [worst_hold]
+  if {$hold_now < $hold_floor} {
+    # Take back this round's swaps one by one until hold recovers
+    foreach entry [lreverse $changed] {
+      lassign $entry inst old
+      $inst swapMaster $old
+      set changed [lrange $changed 0 end-1]
+      if {[worst_hold] >= $hold_floor} {
+        break
+      }
+    }
+  }
+  incr swaps [llength $changed]
+  functional
+  set setup [worst_slack -max]
+  puts [format "ECO round %d: %d cells swapped to a faster flavour, worst setup %.1f ps, worst hold %.1f ps" \
+    $round [llength $changed] $setup [worst_hold]]
+  if {![llength $changed]} {
+    break
   }
 }
-puts "ECO: [array size changed_net] nets to route again"
-global_route -end_incremental
+puts "ECO: $swaps threshold voltage swaps in all"
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$drt_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract 5_eco_after
-report_slack "after"
+report_checks_summary "after"
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
