@@ -51,7 +51,8 @@ CHECK_LIBS_lane_partition :=
 CHECK_LIBS_skew_partitioner := $(foreach block,$(PARTITIONS),build/$(block)/$(block)_slow.lib)
 # Scripts of one level only, so that a change to the top's floorplan never
 # rebuilds a partition
-TOP_SCRIPTS := $(addprefix flow/scripts/,floorplan_size_top.tcl post_floorplan_top.tcl macro_place_top.tcl pdn_top.tcl)
+TOP_SCRIPTS := $(addprefix flow/scripts/,floorplan_size_top.tcl post_floorplan_top.tcl macro_place_top.tcl pdn_top.tcl \
+	pre_global_place_top.tcl pre_detail_place_top.tcl)
 PARTITION_SCRIPTS := $(addprefix flow/scripts/,floorplan_size.tcl post_floorplan.tcl pdn_partition.tcl macro_place_sketch.tcl)
 SHARED_SCRIPTS := $(filter-out flow/scripts/synthesize.tcl flow/scripts/scan_stitch.tcl flow/scripts/write_abstract.tcl \
 	$(TOP_SCRIPTS) $(PARTITION_SCRIPTS),$(wildcard flow/scripts/*.tcl))
@@ -146,10 +147,10 @@ build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc build/$(1)/grt.sdc
 
-build/$(1)/route.hash: build/$(1)/grt.hash FORCE
+build/$(1)/route.hash: build/$(1)/grt.hash $(wildcard flow/$(1)/detail_route.tcl) FORCE
 	$$(hash_inputs)
 
-build/$(1)/eco.hash: build/$(1)/route.hash flow/backend/eco_timing.tcl FORCE
+build/$(1)/eco.hash: build/$(1)/route.hash flow/backend/eco_timing.tcl flow/backend/eco_apply.tcl FORCE
 	$$(hash_inputs)
 
 build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
@@ -158,7 +159,8 @@ build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
 build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
 	cp build/$(1)/grt.odb $(call BACKEND_RESULTS,$(1))/5_1_grt.odb
 	cp build/$(1)/grt.sdc $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc
-	$(call BACKEND,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call BACKEND,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		$(if $(wildcard flow/$(1)/detail_route.tcl),PRE_DETAIL_ROUTE_TCL=flow/$(1)/detail_route.tcl)
 	cp $(call BACKEND_RESULTS,$(1))/5_route.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_route.sdc build/$(1)/route.sdc
 
@@ -168,7 +170,9 @@ build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	cp build/$(1)/route.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
 	cp build/$(1)/route.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
 	rm -f $(call BACKEND_RESULTS,$(1))/5_eco.odb $(call BACKEND_RESULTS,$(1))/5_eco.sdc
+	rm -f $(call BACKEND_RESULTS,$(1))/5_eco_swaps.txt
 	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.sdc build/$(1)/eco.sdc
 

@@ -26,6 +26,7 @@
     "files": [
       "rtl/sketch/*.sv",
       "rtl/top/*.sv",
+      "macros/fakeregfile_64x64.v",
       "tb/skew_partitioner_tb_pkg.sv",
       "tb/ahb_master.sv",
       "tb/ahb_response_checker.sv",

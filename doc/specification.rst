@@ -373,7 +373,8 @@ Both       Every port, shift mode                       3,000 ps in and out     
 
 For hold, every lane input is held 20 ps past the reference edge, since each
 is driven from a register of the sketch or the top whose clock to output at
-FF is about 20 ps. Every other minimum delay is zero. The held inputs took
+FF is about 20 ps, in the shift mode as in the functional one. Every other
+minimum delay is zero. The held inputs took
 the lane's hold buffers from about 3,000 to about 2,700 at the clock tree
 ("Lane partition clock tree, accept gates"), and flat timing checks the
 real paths.

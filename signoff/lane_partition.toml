@@ -64,7 +64,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 30.0]
+input_ns = [0.020, 3.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -22,9 +22,11 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Every port, 30% of the shift period
+# Every port, 30% of the shift period. Inputs are held 20 ps past the
+# reference edge as in the functional mode, since the same registers of the
+# sketch and the top drive them in both modes.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 3000 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min 20 $inputs
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -15,15 +15,18 @@
 # stops on a database read from disk on this version (RSZ-0074, and a
 # crash in makeBufferedNetGroute).
 #
-# Writes 5_eco.odb and 5_eco.sdc; the database is unchanged where nothing
-# missed. Margins: 5 ps of setup, 10 ps of hold (the flow's hold margin).
+# Extraction drops the router's patches (minimum-area and end-cap shapes)
+# from the wires in memory, so this session only writes the swaps to
+# 5_eco_swaps.txt; flow/backend/eco_apply.tcl applies them to the routed
+# database read afresh. Margins: 10 ps of setup (the sign-off extraction read
+# the lane's worst path 7 ps slower than OpenRCX), 10 ps of hold.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set setup_margin 5
+set setup_margin 10
 set hold_margin 10
 set max_rounds 20
 set func_sdc constraints/$::env(DESIGN_NAME)/func.sdc
@@ -97,10 +100,11 @@ proc faster_master {name} {
 extract 5_eco_before
 lassign [report_checks_summary "before"] setup hold slew cap
 
+set swap_file [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
+puts $swap_file "# Threshold voltage swaps of the timing ECO: instance, master before, master after"
 if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
-  puts "ECO: every check meets its margin, database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+  puts "ECO: every check meets its margin, no swap"
+  close $swap_file
   exit
 }
 
@@ -143,7 +147,7 @@ for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round}
       continue
     }
     $inst swapMaster $new
-    lappend changed [list $inst $old]
+    lappend changed [list $inst $old $new]
   }
   if {![llength $changed]} {
     puts "ECO round $round: no faster flavour left on the failing paths"
@@ -153,7 +157,7 @@ for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round}
   if {$hold_now < $hold_floor} {
     # Take back this round's swaps one by one until hold recovers
     foreach entry [lreverse $changed] {
-      lassign $entry inst old
+      lassign $entry inst old new
       $inst swapMaster $old
       set changed [lrange $changed 0 end-1]
       if {[worst_hold] >= $hold_floor} {
@@ -162,6 +166,10 @@ for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round}
     }
   }
   incr swaps [llength $changed]
+  foreach entry $changed {
+    lassign $entry inst old new
+    puts $swap_file "[$inst getName] [$old getName] [$new getName]"
+  }
   functional
   set setup [worst_slack -max]
   puts [format "ECO round %d: %d cells swapped to a faster flavour, worst setup %.1f ps, worst hold %.1f ps" \
@@ -172,6 +180,5 @@ for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round}
 }
 puts "ECO: $swaps threshold voltage swaps in all"
 
+close $swap_file
 report_checks_summary "after"
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

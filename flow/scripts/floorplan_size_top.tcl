@@ -75,16 +75,21 @@ foreach inst [$block getInsts] {
 }
 
 # Stack: margin, south strip, lanes, channel, sketch, channel, north strip, margin
-# The north channel takes north strip cells too, so it counts towards that strip.
+# The channels beside and under the lanes are kept free of the top's logic
+# during placement, so every cell outside the edge staging lands in the
+# north channel and strip. That region is sized at a lower fill, because
+# repair and hold buffers add about a quarter to its area and the hot-set
+# table's runs to the four lanes need its horizontal tracks.
 set margin $::env(CORE_MARGIN_UM)
 set channel $::env(CHANNEL_WIDTH)
 set side $::env(TOP_SIDE_STRIP)
 set width [expr {$::env(SKETCH_WIDTH) + 2 * $side}]
 set core_width [expr {$width - 2 * $margin}]
 set fill [expr {$::env(STRIP_UTILIZATION) / 100.0}]
+set north_fill [expr {$::env(NORTH_STRIP_UTILIZATION) / 100.0}]
 set step 2.16
 set south_height [expr {max(ceil($south_area / $fill / $core_width / $step), 1) * $step}]
-set north_rows [expr {$north_area / $fill / $core_width - $channel}]
+set north_rows [expr {$north_area / $north_fill / $core_width - $channel}]
 set north_height [expr {max(ceil($north_rows / $step), 1) * $step}]
 set height [expr {2 * $margin + $south_height + $lane_height + $channel + $sketch_height + $channel + $north_height}]
 

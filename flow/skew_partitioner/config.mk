@@ -26,9 +26,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # Edge staging sizes the south strip, the rest of the top's cells (hot-set
 # table, AHB-Lite slave, crossings, reset synchronizers) the north strip with
-# the channel below it. The placer may use every channel.
+# the channel below it. The channels around the lanes are blocked during
+# placement.
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size_top.tcl
 export STRIP_UTILIZATION = 50
+# The north cells pack into the middle of the strip, and the hot-set table's
+# crossings need one more pair of rows of horizontal tracks there.
+export NORTH_STRIP_UTILIZATION = 30
 export SOUTH_STRIP_CELLS = u_input_stage* u_output_stage*
 export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan_top.tcl
 export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
@@ -46,4 +50,8 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
 export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
 
 # Placement
+# Channel blockages and the lanes' broadcast buffers before global placement,
+# blockages removed before detailed placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/pre_global_place_top.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/pre_detail_place_top.tcl

@@ -1,0 +1,13 @@
+# Global route layers of the top (PRE_GLOBAL_ROUTE_TCL)
+
+# Open M8 to the router with no capacity
+# The global router closes the top routing layer over any block that is
+# obstructed on the layer just below it. Both partitions obstruct all of M6,
+# so with M7 on top the router sees no M7 over them, although only the power
+# straps use it there. With M8 on top and derated to nothing, M7 keeps its
+# tracks over the partitions and no signal is given M8. The detailed route
+# sets M7 on top again. The M8 derating holds only after set_routing_layers.
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M8
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
