@@ -22,3 +22,8 @@ sketch_partition_global_route_2,sketch_partition,global route,-27.4,not read,not
 lane_partition_detailed_route_1,lane_partition,detailed route (15 violations after 5 iterations; stopped for memory),not read,not read,not read,0,15,not written
 sketch_partition_detailed_route_1,sketch_partition,detailed route (8707 violations after 2 iterations; stopped),not read,not read,not read,0,8707,not written
 lane_partition_detailed_route_2,lane_partition,detailed route (15 violations after 5 iterations; 3 during the 7th; stopped at the end of the session),not read,not read,not read,0,15,not written
+lane_partition_global_route_4,lane_partition,global route (layer capacities .60 .45 .30 .20 .20),-11.2,not read,not read,0,not run,not written
+sketch_partition_global_route_4,sketch_partition,global route (layer capacities .50 .40 .25 .20 .15),-219.9 (flow constraints; -83.7 functional),not read,not read,0,not run,not written
+lane_partition_detailed_route_3,lane_partition,detailed route (0 violations after 7 iterations),not read,not read,not read,0,0,not written
+sketch_partition_detailed_route_2,sketch_partition,detailed route (0 violations),not read,not read,not read,0,0,not written
+lane_partition_signoff_1,lane_partition,signoff whole (FAIL: gatesim structure slack clocks),-1.78,-1.78,8.1,0,pass,2840

@@ -15,22 +15,28 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. Every level has a clock tree; both
-partitions are globally routed without overflow, and the top's global route
-overflows over the partitions. No level has been detail-routed to GDS yet,
-so no whole `signoff` run has been made. The RTL is frozen at tag
-`rtl-freeze` (commit 2c0c2c2): a later RTL change needs a reason from a
-report, a review or a failing test, and must keep the sustained workload's
-port traces equal to the frozen RTL's cycle for cycle (`make compare-traces`).
-Figures below come from commit 2c0c2c2 and the runs recorded in `runs/`
-unless a row says otherwise.
+The design is **not signed off**. Both partitions are detail-routed without
+violations. The lane went on to GDS and its first whole `signoff` run (commit
+e631098, run "Partition routing and the lane's first whole sign-off"):
+22 checks pass, among them DRC, LVS, routing, parasitics, hold at every
+corner in both modes, power, IR drop, equivalence, bench, coverage and
+mutants; four fail and stand in `signoff/pending`: setup -1.78 ps on one
+accept gate enable, clock slew 61.9 ps against 60 ps at TT behind one accept
+gate, four constant index bits not yet allowed, and the synthesized lane's
+gate simulation in the top's bench. The sketch's ECO and GDS were running
+when this status was written, so it has no sign-off run yet; the top is
+neither routed nor signed off. The RTL is frozen at tag `rtl-freeze`
+(commit 2c0c2c2): a later RTL change needs a reason from a report, a review
+or a failing test, and must keep the sustained workload's port traces equal
+to the frozen RTL's cycle for cycle (`make compare-traces`). Figures below
+come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | after the clock tree (placement parasitics): lane -7.5 ps on six accept gate enables, sketch +0.2 ps, top -5.4 ps on one scan enable; lane -12.2 ps at global route | "Lane partition clock tree, accept gates", "Sketch partition clock tree, second run", "Top level clock tree and first global route" | open |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off -1.78 ps on one accept gate enable; sketch -49.7 ps (functional, OpenRCX) after detailed route; top not routed | "Partition routing and the lane's first whole sign-off" | open |
 | Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
 | Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
-| Hold at SS and FF, 8 ps | met | lane +10 ps with 2,847 hold buffers, sketch +6.2 ps with 7,398, top +10 ps with 5,451 (placement parasitics) | clock tree records | open until extracted |
+| Hold at SS and FF, 8 ps | met | lane sign-off +8.1 ps beyond the 8 ps uncertainty, every corner and mode; sketch -13.3 ps after detailed route (OpenRCX) | "Partition routing and the lane's first whole sign-off" | met on the lane |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
@@ -41,9 +47,9 @@ unless a row says otherwise.
 | SLVT share | at most 35% of cells | placed: sketch 16.3%; routed levels not yet measured | `make layout-check` | open until routed |
 | Utilization | lane 56%, sketch 52% | placed 56.3% and 51.9%; lane 66.9% after its tree and hold buffers | `make check-LEVEL`, `make layout-check` | met at placement, open after the tree |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
-| Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 | "Top level placement" | open |
+| Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 at the last top placement here; the committed taller north strip gave 390.10 x 181.44 um (70,780 um2), 2.15:1, in a run on a copy of the build | "Top level placement" | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | partitions route on M2 to M6 at global route; top not routed | `make layout-check` | open |
+| Routing layers | partitions M6, top M7, M8 and M9 power | both partitions detail-routed on M2 to M6; top not routed | detailed route logs | open until `make layout-check` runs |
 | Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
@@ -54,20 +60,18 @@ unless a row says otherwise.
 | Gate simulation, equivalence, DRC, LVS, power | pass | not run | | open |
 | Fairness ECO | second revision | not started | | open |
 
-Detailed routing is the current bottleneck. The lane's first detailed route
-reached 15 violations after five iterations in 1 h 35 min on four threads
-and was then stopped by the kernel for lack of memory beside the sketch's
-route, which held 32 GB and had 8,707 violations after two iterations. The
-sketch's route was stopped to give the lane the machine; the lane's second
-route again reached 15 violations (M2 spacing and end-of-line) after five
-iterations, was down to 3 during its seventh, and was stopped unfinished at
-the end of the session, with each late iteration taking about 27 minutes. The sketch's
-clock tree and global route were rebuilt from the committed scripts (setup
-+0.2 ps at the tree, -27.4 ps at global route, hold +6.2 ps, no overflow),
-ready for its detailed route. The
-top's global route overflows where its nets must cross the partitions, which
-leave it only vertical M7; the hot-set table must move next to the register
-bank (see the top's clock tree record).
+Detailed routing is no longer the bottleneck: with each partition's own
+global route layer capacities, which move nets off M2, the lane routed
+clean in 1 h 17 min on four threads and the sketch in 2 h 30 min on eight.
+Timing ECOs on routed databases are threshold voltage swaps
+(`flow/backend/eco_timing.tcl`, `eco_apply.tcl`), since the resizer's repair
+stops in the router on a database read from disk; they cannot mend the
+sketch's slew and hold misses. The top's global route shut M7 over the
+partitions (the router closes the top layer over a block obstructed on the
+layer below); the committed fix opens M8 at no capacity for the global
+route only, and with channel blockages, per-lane broadcast buffers and a
+taller north strip a run on a copy of the build reached 10 gcells of
+overflow. The top has not been rebuilt with it here.
 
 Known weaknesses: six mutants survive the bench; four of them change only
 when a nearly full request queue refuses a lane, which the interface
