@@ -90,3 +90,32 @@ at -10.5 ps, which led to the split ECO, the renaming and the lane's 20 ps
 input hold in the shift mode as in the functional one.
 
 .. image:: lane_partition_routed.png
+
+The sketch's first whole sign-off
+---------------------------------
+
+The sketch's timing ECO was stopped after 80 minutes without finishing its
+first round. To see the routed sketch judged, its routed database went
+through the flow's finish step (``do-finish do-gds``) in a scratch work
+folder, without the ECO, and ``signoff run`` read that GDS and database
+through a copy of ``signoff/sketch_partition.toml`` whose ``odb`` and
+``gds`` point there. This result does not come from ``make`` and was not
+recorded in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL sketch_partition (not signed off): 21 passed; failed: mutants, gatesim, ir, slack, clocks, electrical, record
+    fail slew/func/SS: 176 pins over; worst ...gen_return[3].u_clock_gate.u_cell/ENA 0.676 ns (at most 0.32)
+    fail setup/func/SS: -0.04975 ns, ...u_bank.fill[0]$_SDFF_PN0_/QN to ...u_arbiter.return_count[8]$_DFF_P_/D; 59 of 26716 endpoints miss
+    fail output_setup/func/SS: -0.023696 ns, ...u_arbiter.return_count[3]$_DFF_P_/QN to lane0_ret_count[35]; 5 of 265 endpoints miss
+    fail hold/func/FF: -0.013328 ns, ...u_queue.gen_entry[2].stored_word[3]$_DFFE_PP_/QN to ...u_ram.u_macro/raddr_in[3]; 54 of 26716 endpoints miss
+    fail drop/VDD: 1.4547 % (at most 1), 10.2 mV at gen_row[2].gen_bank[5].u_bank.u_ram.u_macro
+    fail drop/VSS: 1.3471 % (at most 1), 9.43 mV at gen_row[1].gen_bank[5].u_bank.u_ram.u_macro
+    fail port_skew/func/SS/core_clk: 0.078053 ns (at most 0.0588), 7 of 597 port registers over
+    fail slew/func/TT: 140.34 ps (at most 60), gen_row[2].gen_bank[7].u_bank.write_word[3]$_DFF_P_/CLK; 142 of 12218 pins over
+    fail all: 80 % (at least 85), 24 of 30 caught
+    fail synth/test=uniform: fails from seed1, seed2, seed3, ones: %Error: lane_collector.sv:88: Assertion failed in skew_partitioner_tb.dut.u_lane1.u_collector.unnamedblk4: row 2 returned tag 7 twice
+
+DRC, LVS, routing, parasitics, the macros' checks, equivalence, bench,
+coverage and power passed. Figures: 77,620 synthesized cells, cell area
+12,939 um2 of 32,473 um2 of core, 811 mm of wire, 168 mW.
+
+.. image:: sketch_partition_routed.png

@@ -28,3 +28,4 @@ lane_partition_detailed_route_3,lane_partition,detailed route (0 violations afte
 sketch_partition_detailed_route_2,sketch_partition,detailed route (0 violations),not read,not read,not read,0,0,not written
 lane_partition_signoff_1,lane_partition,signoff whole (FAIL: gatesim structure slack clocks),-1.78,-1.78,8.1,0,pass,2840
 skew_partitioner_global_route_2,skew_partitioner,global route (M7 open over partitions; 10 overflow; GRT-0116),-36.2 (flow constraints at the tree),-2278.5,-126.7,10,not run,not written
+sketch_partition_signoff_1,sketch_partition,signoff whole on a scratch GDS without the ECO (FAIL: mutants gatesim ir slack clocks electrical record),-49.75,not read,-13.3,0,pass,12939

@@ -23,9 +23,16 @@ corner in both modes, power, IR drop, equivalence, bench, coverage and
 mutants; four fail and stand in `signoff/pending`: setup -1.78 ps on one
 accept gate enable, clock slew 61.9 ps against 60 ps at TT behind one accept
 gate, four constant index bits not yet allowed, and the synthesized lane's
-gate simulation in the top's bench. The sketch's ECO and GDS were running
-when this status was written, so it has no sign-off run yet; the top is
-neither routed nor signed off. The RTL is frozen at tag `rtl-freeze`
+gate simulation in the top's bench. The sketch's timing ECO did not finish
+a round in 80 minutes and was stopped; its routed database, finished to GDS
+outside `make` without the ECO, passed DRC, LVS, routing, equivalence, bench
+and coverage in a whole `signoff` run, and failed slew (176 pins), setup
+-49.8 ps, hold -13.3 ps, clock slew and port skew, IR drop 1.45%, mutants
+80% and gate simulation (run "Partition routing and the lane's first whole
+sign-off"). The top's global route ends with 10 gcells of overflow
+(GRT-0116); the top is neither routed nor signed off. CI (`.ci/run`) passed
+at commit 809c4ef in a fresh clone with an empty home folder in 35 minutes
+("ci: 8 passed, 0 failed"). The RTL is frozen at tag `rtl-freeze`
 (commit 2c0c2c2): a later RTL change needs a reason from a report, a review
 or a failing test, and must keep the sustained workload's port traces equal
 to the frozen RTL's cycle for cycle (`make compare-traces`). Figures below
@@ -33,10 +40,10 @@ come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off -1.78 ps on one accept gate enable; sketch -49.7 ps (functional, OpenRCX) after detailed route; top not routed | "Partition routing and the lane's first whole sign-off" | open |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off -1.78 ps on one accept gate enable; sketch sign-off -49.8 ps on a GDS made without the ECO; top not routed | "Partition routing and the lane's first whole sign-off" | open |
 | Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
 | Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
-| Hold at SS and FF, 8 ps | met | lane sign-off +8.1 ps beyond the 8 ps uncertainty, every corner and mode; sketch -13.3 ps after detailed route (OpenRCX) | "Partition routing and the lane's first whole sign-off" | met on the lane |
+| Hold at SS and FF, 8 ps | met | lane sign-off +8.1 ps beyond the 8 ps uncertainty, every corner and mode; sketch -13.3 ps at FF on macro address inputs (same sketch run) | "Partition routing and the lane's first whole sign-off" | met on the lane |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
@@ -70,8 +77,8 @@ sketch's slew and hold misses. The top's global route shut M7 over the
 partitions (the router closes the top layer over a block obstructed on the
 layer below); the committed fix opens M8 at no capacity for the global
 route only, and with channel blockages, per-lane broadcast buffers and a
-taller north strip a run on a copy of the build reached 10 gcells of
-overflow. The top has not been rebuilt with it here.
+taller north strip `make grt-skew_partitioner` reached 10 gcells of
+overflow (run "Top level global route with M7 open over the partitions").
 
 Known weaknesses: six mutants survive the bench; four of them change only
 when a nearly full request queue refuses a lane, which the interface
