@@ -68,3 +68,10 @@ input_ns = [0.020, 3.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# The hot-set index ports are 6 bits wide, for up to 48 entries (interface
+# specification, port table); the table holds 16, so the upper two bits are 0.
+[[allow]]
+what = "constant_output"
+names = ["offer_index[4]", "offer_index[5]", "out_hot_index[4]", "out_hot_index[5]"]
+reason = "hot-set index ports are 6 bits wide for up to 48 entries and the table holds 16"

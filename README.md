@@ -22,8 +22,9 @@ e631098, run "Partition routing and the lane's first whole sign-off"):
 corner in both modes, power, IR drop, equivalence, bench, coverage and
 mutants; four fail and stand in `signoff/pending`: setup -1.78 ps on one
 accept gate enable, clock slew 61.9 ps against 60 ps at TT behind one accept
-gate, four constant index bits not yet allowed, and the synthesized lane's
-gate simulation in the top's bench. The sketch's timing ECO did not finish
+gate, four constant index bits not yet allowed (since allowed with their
+reason; `signoff run --only structure` then passed), and the synthesized
+lane's gate simulation in the top's bench. The sketch's timing ECO did not finish
 a round in 80 minutes and was stopped; its routed database, finished to GDS
 outside `make` without the ECO, passed DRC, LVS, routing, equivalence, bench
 and coverage in a whole `signoff` run, and failed slew (176 pins), setup
@@ -95,7 +96,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 46 minutes on 15 cores from an empty build folder in a fresh clone, beside a detailed route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 35 minutes on 15 cores from an empty build folder in a fresh clone at commit 809c4ef, beside a global route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
