@@ -60,12 +60,12 @@ come from the runs recorded in `runs/`; each row names its source.
 | Routing layers | partitions M6, top M7, M8 and M9 power | both partitions detail-routed on M2 to M6; top not routed | detailed route logs | open until `make layout-check` runs |
 | Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not run | | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "Partition routing and the lane's first whole sign-off" | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
-| Mutants | 85% and 70% | 27 of 30 (90%), 17 of 20 (85%) | `signoff --only mutants` | met |
+| Mutants | 85% and 70% | lane passed; sketch 24 of 30 (80%) in its whole run | "Partition routing and the lane's first whole sign-off" | open on the sketch |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
-| Gate simulation, equivalence, DRC, LVS, power | pass | not run | | open |
+| Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass equivalence, DRC, LVS (metal traced to the pins; the kit has no LVS deck) and power; gate simulation fails on both at the first clock edge, on assertions whose guards start at random values before reset | "Partition routing and the lane's first whole sign-off" | open; top not run |
 | Fairness ECO | second revision | not started | | open |
 
 Detailed routing is no longer the bottleneck: with each partition's own
