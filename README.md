@@ -52,12 +52,12 @@ come from the runs recorded in `runs/`; each row names its source.
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | placed: sketch 16.3%; routed levels not yet measured | `make layout-check` | open until routed |
-| Utilization | lane 56%, sketch 52% | placed 56.3% and 51.9%; lane 66.9% after its tree and hold buffers | `make check-LEVEL`, `make layout-check` | met at placement, open after the tree |
+| SLVT share | at most 35% of cells | routed lane 8.6% (1,446 of 16,819 logic cells); placed sketch 16.3% | `make layout-check-lane_partition` at commit 7ffff22 | met on the lane |
+| Utilization | lane 56%, sketch 52% | placed 56.3% and 51.9%; routed lane 65.5% of its 4,367 um2 core, outside the 55% to 62% band | `make layout-check-lane_partition` at commit 7ffff22 | met at placement, open after routing |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
 | Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 at the last top placement here; the committed taller north strip gave 390.10 x 181.44 um (70,780 um2), 2.15:1, in a run on a copy of the build | "Top level placement" | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | both partitions detail-routed on M2 to M6; top not routed | detailed route logs | open until `make layout-check` runs |
+| Routing layers | partitions M6, top M7, M8 and M9 power | routed lane: signal wires on M2 to M6, supplies on M1 to M6, every net routed; sketch detail-routed on M2 to M6; top not routed | `make layout-check-lane_partition` | met on the lane |
 | Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "Partition routing and the lane's first whole sign-off" | open |
