@@ -10,7 +10,8 @@
 # paths move to a faster threshold voltage (RVT to LVT to SLVT). The three
 # flavours of an ASAP7 cell share footprint and pins, so the swap needs no
 # placement and no routing, only a new GDS. A swap that takes hold below its
-# margin (or below where it was) is taken back. Slew, capacitance and hold
+# margin (or below where it was) is taken back, in batches: the swapped
+# cells on the hold paths below that floor. Slew, capacitance and hold
 # misses that remain are reported, not repaired: the resizer's buffering
 # stops on a database read from disk on this version (RSZ-0074, and a
 # crash in makeBufferedNetGroute).
@@ -78,6 +79,23 @@ proc report_checks_summary {label} {
   puts [format "ECO %s: worst setup %.1f ps (functional), worst hold %.1f ps (scan enable free), %d slew and %d capacitance violations" \
     $label $setup $hold $slew $cap]
   return [list $setup $hold $slew $cap]
+}
+
+# Cells on the hold paths (scan enable free) whose slack is below floor
+proc hold_path_cells {floor} {
+  shift_released
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $floor] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  functional
+  return $cells
 }
 
 # The next faster flavour of a cell, or "" for none
@@ -153,17 +171,36 @@ for {set round 1} {$round <= $max_rounds && $setup < $setup_margin} {incr round}
     puts "ECO round $round: no faster flavour left on the failing paths"
     break
   }
-  set hold_now [worst_hold]
-  if {$hold_now < $hold_floor} {
-    # Take back this round's swaps one by one until hold recovers
-    foreach entry [lreverse $changed] {
+  # Take back, in one batch, the swapped cells that lie on the hold paths
+  # below the floor; if hold has not recovered after three batches, the
+  # whole round. One timing update a batch, where a cell-by-cell take-back
+  # cost two full updates a cell (over an hour on the sketch partition).
+  for {set batch 0} {$batch < 3 && [worst_hold] < $hold_floor - 0.5} {incr batch} {
+    set failing [hold_path_cells [expr {$hold_floor - 0.5}]]
+    set kept {}
+    set reverted 0
+    foreach entry $changed {
       lassign $entry inst old new
-      $inst swapMaster $old
-      set changed [lrange $changed 0 end-1]
-      if {[worst_hold] >= $hold_floor} {
-        break
+      if {[dict exists $failing [$inst getName]]} {
+        $inst swapMaster $old
+        incr reverted
+      } else {
+        lappend kept $entry
       }
     }
+    set changed $kept
+    puts "ECO round $round: $reverted swaps taken back for hold"
+    if {$reverted == 0} {
+      break
+    }
+  }
+  if {[worst_hold] < $hold_floor - 0.5} {
+    foreach entry $changed {
+      lassign $entry inst old new
+      $inst swapMaster $old
+    }
+    puts "ECO round $round: hold below [format %.1f $hold_floor] ps, all [llength $changed] swaps of the round taken back"
+    set changed {}
   }
   incr swaps [llength $changed]
   foreach entry $changed {

@@ -20,7 +20,9 @@ proc mean_arrival {pins} {
 # Take the tree out from behind each accept gate
 # The tree builder puts two buffer levels behind even a small gated net and
 # clocks the gate that much ahead of the register mean. Each gate instead
-# drives its cluster of registers directly and is delayed below.
+# drives its cluster of registers directly and is delayed below. An ICGx2
+# drove 16 registers at 61.9 ps of clock slew at the typical corner, over
+# the 60 ps limit: the gates are ICGx3.
 set accept_gates {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
@@ -73,7 +75,7 @@ foreach instance [$block getInsts] {
     }
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $instance swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  $instance swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
   lappend accept_gates [list $instance $pins 0]
 }
 puts "Accept gates driving their registers directly: [llength $accept_gates]"
@@ -120,7 +122,7 @@ for {set round 0} {$round < 20} {incr round} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${name}_delay$stages]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_delay$stages]
+      set net [odb::dbNet_create $block ${name}_delayed$stages]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $net
