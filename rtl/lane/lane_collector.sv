@@ -81,6 +81,28 @@ module lane_collector
   end
 
   // Each row returns a tag once
+  // A gate-level simulation starts every register at a random value, so the
+  // retimed reset can be high in the first cycle in the lane alone while the
+  // sketch holds random returns. The check starts once a reset has held for
+  // two cycles. Synthesis reads the unguarded block: yosys numbers its cells
+  // in reading order, and a block or name less or more changes the netlist.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_held <= 1'b1;
+      reset_seen <= reset_held;
+    end else begin
+      reset_held <= 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        assert (!(reset_seen && return_valid[r] && entry_returned[return_tag[r*TAG_BITS +: TAG_BITS]][r]))
+          else $error("row %0d returned tag %0d twice", r, return_tag[r*TAG_BITS +: TAG_BITS]);
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int r = 0; r < ROWS; r++) begin
@@ -89,6 +111,7 @@ module lane_collector
       end
     end
   end
+`endif
 
   // Store tuple fields and counts
   always_ff @(posedge clk) begin

@@ -183,6 +183,28 @@ module bank_pipeline
   end
 
   // No return slot is written while full
+  // A gate-level simulation starts every register at a random value, so the
+  // check starts after a reset. Synthesis reads the unguarded block: yosys
+  // numbers its cells in reading order, and a block or name less or more
+  // changes the netlist.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot_check
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n) begin
+        assert (!(lane_valid[lane] && fill[lane] == 2'd2 && !return_grant[lane]))
+          else $error("return slot of lane %0d written while full", lane);
+      end
+    end
+  end
+`else
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -191,6 +213,7 @@ module bank_pipeline
       end
     end
   end
+`endif
 
   assign busy = write_valid;
 

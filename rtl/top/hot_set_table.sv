@@ -458,6 +458,28 @@ module hot_set_table
   end
 
   // Every broadcast names an entry that holds its key
+  // A gate-level simulation starts every register at a random value, so the
+  // check starts after a reset. Synthesis reads the unguarded block: yosys
+  // numbers its cells in reading order, and a block or name less or more
+  // changes the netlist.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
+      if (reset_seen && rst_n && cam_write_valid && cam_write_index == HOT_INDEX_BITS'(entry)) begin
+        assert (entry_valid[entry] && entry_key[entry] == cam_write_key)
+          else $error("broadcast of entry %0d disagrees with the table", entry);
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
       if (rst_n && cam_write_valid && cam_write_index == HOT_INDEX_BITS'(entry)) begin
@@ -466,6 +488,7 @@ module hot_set_table
       end
     end
   end
+`endif
 
   // Least entry, two cycles behind the table
   minimum_tree u_minimum_tree (
