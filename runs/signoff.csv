@@ -2,18 +2,18 @@ name,figure,value
 lane_partition,bench_latency_cycles,7
 lane_partition,bench_tuples_per_cycle_uniform,3.808
 lane_partition,bench_tuples_per_cycle_zipf,3.749
-lane_partition,cell_area_um2,2839.83
+lane_partition,cell_area_um2,2859.39
 lane_partition,core_area_um2,4367
 lane_partition,die_area_um2,4665.6
 lane_partition,excepted_endpoints,0
 lane_partition,exceptions,2
-lane_partition,hold_slack_ns,0.008085
+lane_partition,hold_slack_ns,0.007683
 lane_partition,period_ns,1.176
-lane_partition,power_mw,5.30784
-lane_partition,setup_slack_ns,-0.00178
+lane_partition,power_mw,5.4019
+lane_partition,setup_slack_ns,0.006552
 lane_partition,synth_cells,12542
 lane_partition,timed_endpoints,16998
-lane_partition,wire_length_um,97630
+lane_partition,wire_length_um,98023.2
 sketch_partition,bench_latency_cycles,7
 sketch_partition,bench_tuples_per_cycle_uniform,3.808
 sketch_partition,bench_tuples_per_cycle_zipf,3.749
