@@ -45,6 +45,10 @@ module skew_partitioner_tb;
   // Loop bounds kept in variables, so that loops stay loops in the compiled bench
   int entry_total = ENTRIES;
   int lane_total = LANE_COUNT;
+  int row_total = ROW_COUNT;
+  int bank_total = 8;
+  int word_total = 64;
+  int stream_length = 24;
   int splitter_total = SPLITTER_COUNT;
 
   // Run settings
@@ -2476,6 +2480,9 @@ module skew_partitioner_tb;
     end
     watch_key_valid = 1'b0;
     merged_increments();
+    queue_room();
+    return_rotation();
+    merge_order();
     high_counts();
     probe_table("hot bank end");
   endtask
@@ -2553,6 +2560,282 @@ module skew_partitioner_tb;
         expect_exact(batch[position], "merged increments");
       end
     end
+  endtask
+
+  // Keys of one scenario: each lands on a given bank of a row, on a word not
+  // yet used there, and on banks of the other rows that no other key uses
+  bit scenario_word_used [64];
+  bit scenario_bank_used [ROW_COUNT][8];
+
+  function automatic void start_scenario();
+    for (int word = 0; word < word_total; word++) begin
+      scenario_word_used[word] = 1'b0;
+    end
+    for (int row = 0; row < row_total; row++) begin
+      for (int bank = 0; bank < bank_total; bank++) begin
+        scenario_bank_used[row][bank] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] scenario_key(int row, int bank);
+    logic [31:0] key;
+    logic [HASH_WIDTH-1:0] hash;
+    bit clash;
+    do begin
+      key = $urandom;
+      hash = hash_row(row, key);
+      clash = int'(hash[2:0]) != bank || scenario_word_used[hash[8:3]];
+      for (int other = 0; other < row_total && !clash; other++) begin
+        if (other != row && scenario_bank_used[other][bank_of(other, key)]) begin
+          clash = 1'b1;
+        end
+      end
+    end while (clash);
+    scenario_word_used[hash[8:3]] = 1'b1;
+    for (int other = 0; other < row_total; other++) begin
+      if (other != row) begin
+        scenario_bank_used[other][bank_of(other, key)] = 1'b1;
+      end
+    end
+    return key;
+  endfunction
+
+  // Random set of lanes of the given size
+  function automatic logic [3:0] random_lanes(int count);
+    logic [3:0] lanes;
+    lanes = '0;
+    while ($countones(lanes) < count) begin
+      lanes[$urandom_range(LANE_COUNT - 1, 0)] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  // Wait until every directed tuple has entered
+  task automatic wait_sent();
+    while (directed[0].size() > 0 || directed[1].size() > 0 || directed[2].size() > 0 || directed[3].size() > 0) begin
+      wait_core(100);
+    end
+  endtask
+
+  // Tuples sent in groups, each on a planned cycle after its group's first
+  typedef struct {
+    logic [63:0] row_id;
+    int group;
+    int offset;
+    bit held;
+  } timed_tuple_t;
+
+  timed_tuple_t timed_tuples [$];
+
+  function automatic void send_timed(int lane, logic [31:0] key, longint first_cycle, int group, int offset, bit held);
+    timed_tuple_t tuple;
+    tuple.row_id = send(lane, key, first_cycle + offset);
+    tuple.group = group;
+    tuple.offset = offset;
+    tuple.held = held;
+    timed_tuples.push_back(tuple);
+  endfunction
+
+  // Each tuple entered on its planned cycle and took the uncontended latency,
+  // unless it was to be held, and the held tuples of a group left together
+  function automatic void check_timed(string what);
+    longint first_input [int];
+    int held_latency [int];
+    output_record_t record;
+    timed_tuple_t tuple;
+    int latency;
+    int failures;
+    string message;
+    failures = 0;
+    foreach (timed_tuples[position]) begin
+      tuple = timed_tuples[position];
+      message = "";
+      if (!records.exists(tuple.row_id)) begin
+        message = $sformatf("%s: group %0d tuple %016h never came out", what, tuple.group, tuple.row_id);
+      end else begin
+        record = records[tuple.row_id];
+        latency = int'(record.output_cycle - record.input_cycle);
+        if (!first_input.exists(tuple.group)) begin
+          first_input[tuple.group] = record.input_cycle - tuple.offset;
+        end
+        if (record.input_cycle != first_input[tuple.group] + tuple.offset) begin
+          message = $sformatf("%s: group %0d key %08h entered %0d cycles after the group's first, planned %0d", what,
+                              tuple.group, record.key, record.input_cycle - first_input[tuple.group], tuple.offset);
+        end else if (!tuple.held && latency != EXPECTED_LATENCY) begin
+          message = $sformatf("%s: group %0d key %08h took %0d cycles, its requests fit and nothing else stalls it (%0d)",
+                              what, tuple.group, record.key, latency, EXPECTED_LATENCY);
+        end else if (tuple.held && latency <= EXPECTED_LATENCY) begin
+          message = $sformatf("%s: group %0d key %08h took %0d cycles, accepted while its queue lacked room", what,
+                              tuple.group, record.key, latency);
+        end else if (tuple.held && held_latency.exists(tuple.group) && held_latency[tuple.group] != latency) begin
+          message = $sformatf("%s: group %0d key %08h took %0d cycles, another held lane of its queue took %0d", what,
+                              tuple.group, record.key, latency, held_latency[tuple.group]);
+        end
+        if (tuple.held) begin
+          held_latency[tuple.group] = latency;
+        end
+      end
+      if (message != "") begin
+        failures++;
+        if (failures <= 10) begin
+          fail(message);
+        end else begin
+          error_count++;
+        end
+      end
+    end
+    $display("[%0t] %s: %0d tuples in %0d groups, %0d off their planned cycles", $time, what, timed_tuples.size(),
+             first_input.size(), failures);
+    timed_tuples = {};
+  endfunction
+
+  // Rule: lanes whose requests all fit a queue are accepted together, and
+  // lanes that would overfill it hold until it has room for all of them
+  // On each queue, lanes A enter in one cycle and lanes B in the next, all on
+  // that queue and on separate banks of the other rows. B fits when A and B
+  // together are no more than the queue depth, and otherwise waits.
+  task automatic queue_room();
+    logic [3:0] first;
+    logic [3:0] second;
+    longint start;
+    int group;
+    int count;
+    group = 0;
+    start = core_cycle + 4;
+    for (int row = 0; row < row_total; row++) begin
+      for (int bank = 0; bank < bank_total; bank++) begin
+        for (int lanes = 1; lanes < (1 << lane_total); lanes++) begin
+          for (int held = 0; held < 2; held++) begin
+            second = 4'(lanes);
+            count = QUEUE_DEPTH + held - $countones(second);
+            if (count < 1 || count > LANE_COUNT) begin
+              continue;
+            end
+            first = random_lanes(count);
+            start_scenario();
+            for (int lane = 0; lane < lane_total; lane++) begin
+              if (first[lane]) begin
+                send_timed(lane, scenario_key(row, bank), start, group, 0, 1'b0);
+              end
+            end
+            for (int lane = 0; lane < lane_total; lane++) begin
+              if (second[lane]) begin
+                send_timed(lane, scenario_key(row, bank), start, group, 1, held != 0);
+              end
+            end
+            group++;
+            start += 12;
+          end
+        end
+      end
+    end
+    $display("[%0t] hot_bank: %0d groups of two cycles on one queue, %0d entries deep", $time, group, QUEUE_DEPTH);
+    wait_sent();
+    drain("queue room");
+    check_timed("queue room");
+  endtask
+
+  // Rule: each row's returns to a lane are served round robin over the banks,
+  // so a bank that returns every cycle never holds back another bank's return
+  // One lane sends a key on one bank of a row every cycle, with a single key
+  // on another bank of that row in the middle, once with the single bank above
+  // the other and once below. The other lanes fill the single bank's queue
+  // just ahead of it, so its return meets the stream's returns. It is still
+  // served within a few cycles, its tag completes long before the lane issues
+  // it again, and no tuple waits.
+  task automatic return_rotation();
+    logic [31:0] single;
+    logic [31:0] stream;
+    int single_bank;
+    int stream_bank;
+    longint start;
+    int group;
+    group = 0;
+    start = core_cycle + 4;
+    for (int row = 0; row < row_total; row++) begin
+      for (int lane = 0; lane < lane_total; lane++) begin
+        for (int above = 0; above < 2; above++) begin
+          if (above != 0) begin
+            stream_bank = $urandom_range(6, 0);
+            single_bank = $urandom_range(7, stream_bank + 1);
+          end else begin
+            single_bank = $urandom_range(6, 0);
+            stream_bank = $urandom_range(7, single_bank + 1);
+          end
+          start_scenario();
+          single = scenario_key(row, single_bank);
+          stream = scenario_key(row, stream_bank);
+          for (int count = 0; count < 8; count++) begin
+            send_timed(lane, stream, start, group, count, 1'b0);
+          end
+          for (int other = 0; other < lane_total; other++) begin
+            if (other != lane) begin
+              send_timed(other, scenario_key(row, single_bank), start, group, 7, 1'b0);
+            end
+          end
+          send_timed(lane, single, start, group, 8, 1'b0);
+          for (int count = 9; count < 9 + stream_length; count++) begin
+            send_timed(lane, stream, start, group, count, 1'b0);
+          end
+          group++;
+          start += 56;
+        end
+      end
+    end
+    $display("[%0t] hot_bank: %0d streams of one bank around a queued return of another", $time, group);
+    wait_sent();
+    drain("return rotation");
+    check_timed("return rotation");
+  endtask
+
+  // Rule: a request merges only into the newest entry of its word, and only
+  // when that entry holds no request of its lane, so each request is counted
+  // once
+  // Two entries of other words go ahead, so that the key's older entry is
+  // still queued when one lane has started a newer one and another lane
+  // follows. Then the first lane starts an entry and both lanes follow it.
+  // A request taken into two entries returns its tag twice, which the lanes'
+  // collectors report.
+  task automatic merge_order();
+    logic [31:0] key;
+    int others [2];
+    int count;
+    longint start;
+    int group;
+    group = 0;
+    start = core_cycle + 4;
+    for (int row = 0; row < row_total; row++) begin
+      for (int bank = 0; bank < bank_total; bank++) begin
+        for (int first = 0; first < lane_total; first++) begin
+          for (int second = first + 1; second < lane_total; second++) begin
+            count = 0;
+            for (int lane = 0; lane < lane_total; lane++) begin
+              if (lane != first && lane != second) begin
+                others[count] = lane;
+                count++;
+              end
+            end
+            start_scenario();
+            key = scenario_key(row, bank);
+            send_timed(others[0], scenario_key(row, bank), start, group, 0, 1'b0);
+            send_timed(others[1], scenario_key(row, bank), start, group, 0, 1'b0);
+            send_timed(first, key, start, group, 1, 1'b0);
+            send_timed(first, key, start, group, 2, 1'b0);
+            send_timed(second, key, start, group, 3, 1'b0);
+            send_timed(first, key, start, group, 5, 1'b0);
+            send_timed(first, key, start, group, 6, 1'b0);
+            send_timed(second, key, start, group, 6, 1'b0);
+            group++;
+            start += 14;
+          end
+        end
+      end
+    end
+    $display("[%0t] hot_bank: %0d same-word sequences behind two other entries", $time, group);
+    wait_sent();
+    drain("merge order");
+    check_timed("merge order");
   endtask
 
   // Rule: counters saturate at 65535, and every count returns to its lane
