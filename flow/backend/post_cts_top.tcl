@@ -137,6 +137,72 @@ foreach entry $::partition_clock_pins {
 }
 estimate_parasitics -placement
 
+# Registers that capture late on purpose
+# TOP_REGISTER_SKEW pairs a register pattern with a delay in ps. The
+# registers matched move behind a chain of delay buffers on their leaf net
+# until their mean arrival is that much later. The hot-set table's refresh
+# flags end the lookup from the lanes' offer index (a 32-way select and a
+# 33-bit compare after a crossing of the sketch), and their own paths have
+# over 250 ps to spare after the tree.
+proc register_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set skew_buffers 0
+foreach {pattern skew} [expr {[info exists ::env(TOP_REGISTER_SKEW)] ? $::env(TOP_REGISTER_SKEW) : ""}] {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "TOP_REGISTER_SKEW: no register clock pin matches $pattern"
+  }
+  set by_net [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend by_net [[$iterm getNet] getName] [list $pin $iterm]
+  }
+  dict for {net_name members} $by_net {
+    set group_pins {}
+    foreach member $members {
+      lappend group_pins [lindex $member 0]
+    }
+    set target [expr {[register_mean $group_pins] + $skew}]
+    set net [$block findNet $net_name]
+    set stages 0
+    while {[register_mean $group_pins] < $target - 8.0} {
+      if {$stages == 12} {
+        error "TOP_REGISTER_SKEW: $pattern still early after 12 stages"
+      }
+      lassign [[[lindex $members 0 1] getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] register_skew_$skew_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block register_skewed_$skew_buffers]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      set net $delayed
+      incr stages
+      incr skew_buffers
+      estimate_parasitics -placement
+    }
+    puts [format "Registers %s on %s: %d delay stages, at %.1f ps against %.1f" \
+      $pattern $net_name $stages [register_mean $group_pins] $target]
+  }
+}
+
 # Delay the top's tree until no feed must arrive before its head buffer
 set top_mean [top_register_mean]
 set needed 0.0

@@ -23,3 +23,41 @@ puts "Partition clock pins taken off the clock net: [llength $::partition_clock_
 if {[llength $::partition_clock_pins] != 5} {
   error "expected the clock pins of five partitions"
 }
+
+# One clock root in each strip
+# The sketch fills the middle of the core, so the tree builder's branch
+# points over it were legalized into the channel below it, and the north
+# registers hung off long wires from there: 220 ps of spread among the top's
+# registers after the tree. Each strip gets a root buffer at its middle, and
+# the tree builder balances the two as it balances gated branches.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm core_clk] getNet]
+set sketch_box [[$block findInst u_sketch] getBBox]
+set strip_roots {}
+foreach {side y_um} [list north [expr {([$sketch_box yMax] + [$core yMax]) / 2.0 / $dbu}] \
+                          south [expr {([$sketch_box yMin] - 5.4 * $dbu) / $dbu}]] {
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_${side}_root]
+  $root setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {int($y_um * $dbu)}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_${side}_strip]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  dict set strip_roots $side [list $root $net]
+}
+set moved [dict create north 0 south 0]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set side [expr {$y > [$sketch_box yMax] ? "north" : "south"}]
+  $iterm disconnect
+  $iterm connect [lindex [dict get $strip_roots $side] 1]
+  dict incr moved $side
+}
+dict for {side entry} $strip_roots {
+  [[lindex $entry 0] findITerm A] connect $clock_net
+}
+puts "Core clock sinks moved to the strip roots: [dict get $moved north] north, [dict get $moved south] south"

@@ -29,7 +29,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # the channel below it. The channels around the lanes are blocked during
 # placement.
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size_top.tcl
-export STRIP_UTILIZATION = 50
+# The south strip at 50% was 4.32 um (16 rows) tall; after the tree
+# and the hold buffers of the input stages, the incremental global route
+# after repair could not clear it and took back the clock trees' non-default
+# rules one by one. At 35% it is 6.48 um.
+export STRIP_UTILIZATION = 35
 # The north cells pack into the middle of the strip, and the hot-set table's
 # crossings need one more pair of rows of horizontal tracks there.
 export NORTH_STRIP_UTILIZATION = 30

@@ -10,4 +10,10 @@
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+# Horizontal tracks over the north strip
+# The hot-set table's crossings overflowed 10 gcells on M2, M4 and M6 at a
+# 0.25 derating, with the top's layers 9 to 36% used in all: the upper
+# horizontal layers keep more of their tracks.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M8 1.0
