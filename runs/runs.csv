@@ -29,3 +29,7 @@ sketch_partition_detailed_route_2,sketch_partition,detailed route (0 violations)
 lane_partition_signoff_1,lane_partition,signoff whole (FAIL: gatesim structure slack clocks),-1.78,-1.78,8.1,0,pass,2840
 skew_partitioner_global_route_2,skew_partitioner,global route (M7 open over partitions; 10 overflow; GRT-0116),-36.2 (flow constraints at the tree),-2278.5,-126.7,10,not run,not written
 sketch_partition_signoff_1,sketch_partition,signoff whole on a scratch GDS without the ECO (FAIL: mutants gatesim ir slack clocks electrical record),-49.75,not read,-13.3,0,pass,12939
+lane_partition_route_2,lane_partition,detailed route and ECO (ICGx3 accept gates; 0 violations),3.1,0.0,7.7,0,pass,2859
+lane_partition_final,lane_partition,signoff whole (SIGNOFF PASS),6.6,0.0,7.7,0,pass,2859
+sketch_partition_final,sketch_partition,signoff whole after the ECO (FAIL: mutants gatesim ir slack clocks electrical record),-5.4 (output),not read,-11.6,0,pass,12939
+skew_partitioner_cts_trial_4,skew_partitioner,clock tree in a scratch work folder (strip roots; refresh flags 100 ps late),-21.0,not read,-67.0,not run,not run,not read
