@@ -3,6 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Free the lanes' broadcast buffers
+# They stand FIRM in the north channel from before global placement. Repair
+# may size one up, and a firm cell then overlaps its neighbour, which the
+# legalizer may not move (DPL-0033 on broadcast_buffer_3_46).
+foreach instance [$block getInsts] {
+  if {[string match broadcast_buffer_* [$instance getName]] && [$instance getPlacementStatus] eq "FIRM"} {
+    $instance setPlacementStatus PLACED
+  }
+}
+
 # Read the constraints against the tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
