@@ -15,36 +15,33 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. Both partitions are detail-routed without
-violations. The lane went on to GDS and its first whole `signoff` run (commit
-e631098, run "Partition routing and the lane's first whole sign-off"):
-22 checks pass, among them DRC, LVS, routing, parasitics, hold at every
-corner in both modes, power, IR drop, equivalence, bench, coverage and
-mutants; four fail and stand in `signoff/pending`: setup -1.78 ps on one
-accept gate enable, clock slew 61.9 ps against 60 ps at TT behind one accept
-gate, four constant index bits not yet allowed (since allowed with their
-reason; `signoff run --only structure` then passed), and the synthesized
-lane's gate simulation in the top's bench. The sketch's timing ECO did not finish
-a round in 80 minutes and was stopped; its routed database, finished to GDS
-outside `make` without the ECO, passed DRC, LVS, routing, equivalence, bench
-and coverage in a whole `signoff` run, and failed slew (176 pins), setup
--49.8 ps, hold -13.3 ps, clock slew and port skew, IR drop 1.45%, mutants
-80% and gate simulation (run "Partition routing and the lane's first whole
-sign-off"). The top's global route ends with 10 gcells of overflow
-(GRT-0116); the top is neither routed nor signed off. CI (`.ci/run`) passed
-at commit 809c4ef in a fresh clone with an empty home folder in 35 minutes
-("ci: 8 passed, 0 failed"). The RTL is frozen at tag `rtl-freeze`
-(commit 2c0c2c2): a later RTL change needs a reason from a report, a review
-or a failing test, and must keep the sustained workload's port traces equal
-to the frozen RTL's cycle for cycle (`make compare-traces`). Figures below
-come from the runs recorded in `runs/`; each row names its source.
+The design is **not signed off**. The lane partition is signed off:
+`signoff run signoff/lane_partition.toml` reads SIGNOFF PASS, 26 checks
+(commit cc49c8c, run "lane_partition_final" in
+`runs/partition_signoff_2.rst`). The sketch partition's whole run from the
+make-built GDS passes 23 checks, among them DRC, LVS, equivalence, gate
+simulation and mutants, and leaves four open with rows in `signoff/pending`:
+slew on 176 pins, output setup -5.4 ps and hold -11.6 ps at macro read
+addresses, clock slew and port skew, and IR drop 1.45% against 1.0% (run
+"sketch_partition_final", commit e1a23f8 and later). The top is globally
+routed with 0 overflow (worst setup -42.9 ps at global route, commit
+2d6acbb) and was in detailed routing when this status was written; it has
+no GDS and no sign-off run yet. CI (`.ci/run`) passed at commit 809c4ef in a
+fresh clone with an empty home folder in 35 minutes ("ci: 8 passed, 0
+failed"). The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2): a later RTL
+change needs a reason from a report, a review or a failing test, and must
+keep the sustained workload's port traces equal to the frozen RTL's cycle
+for cycle (`make compare-traces`). One such change was made: simulation-only
+reset guards on three assertions (commit df06d8f), for the failing gate
+simulations; the synthesized netlists did not change. Figures below come
+from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off -1.78 ps on one accept gate enable; sketch sign-off -49.8 ps on a GDS made without the ECO; top not routed | "Partition routing and the lane's first whole sign-off" | open |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off -5.4 ps on one output (clear_done), internal paths met; top -42.9 ps at global route | "lane_partition_final", "sketch_partition_final", `runs/runs.csv` | met on the lane |
 | Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
 | Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
-| Hold at SS and FF, 8 ps | met | lane sign-off +8.1 ps beyond the 8 ps uncertainty, every corner and mode; sketch -13.3 ps at FF on macro address inputs (same sketch run) | "Partition routing and the lane's first whole sign-off" | met on the lane |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps beyond the 8 ps uncertainty, every corner and mode; sketch -11.6 ps at FF on 61 macro read-address inputs | "lane_partition_final", "sketch_partition_final" | met on the lane |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
@@ -52,41 +49,44 @@ come from the runs recorded in `runs/`; each row names its source.
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | routed lane 8.6% (1,446 of 16,819 logic cells); placed sketch 16.3% | `make layout-check-lane_partition` at commit 7ffff22 | met on the lane |
-| Utilization | lane 56%, sketch 52% | placed 56.3% and 51.9%; routed lane 65.5% of its 4,367 um2 core, outside the 55% to 62% band | `make layout-check-lane_partition` at commit 7ffff22 | met at placement, open after routing |
+| SLVT share | at most 35% of cells | routed lane 8.6% (1,464 of 17,067 logic cells), routed sketch 13.8% (13,667 of 99,376) | `make layout-check-LEVEL` at commit 90ba0b3 | met on both partitions |
+| Utilization | lane 56%, sketch 52% | routed lane 65.9% of its 4,367 um2 core, outside the 55% to 62% band; routed sketch 57.6% of 32,473 um2, inside 51% to 58% | `make layout-check-LEVEL` at commit 90ba0b3 | met on the sketch, open on the lane |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
-| Outline | about 2.5:1 | 390.10 x 172.80 um (67,409 um2), 2.26:1 at the last top placement here; the committed taller north strip gave 390.10 x 181.44 um (70,780 um2), 2.15:1, in a run on a copy of the build | "Top level placement" | open |
+| Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | routed lane: signal wires on M2 to M6, supplies on M1 to M6, every net routed; sketch detail-routed on M2 to M6; top not routed | `make layout-check-lane_partition` | met on the lane |
+| Routing layers | partitions M6, top M7, M8 and M9 power | routed partitions: signal wires on M2 to M6, supplies on M1 to M6, every net routed; top in detailed routing | `make layout-check-LEVEL` | met on both partitions |
 | Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "Partition routing and the lane's first whole sign-off" | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final", "sketch_partition_final" | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
-| Mutants | 85% and 70% | lane passed; sketch 24 of 30 (80%) in its whole run | "Partition routing and the lane's first whole sign-off" | open on the sketch |
+| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 after three request tests were added | "lane_partition_final", "sketch_partition_final" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
-| Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass equivalence, DRC, LVS (metal traced to the pins; the kit has no LVS deck) and power; gate simulation fails on both at the first clock edge, on assertions whose guards start at random values before reset | "Partition routing and the lane's first whole sign-off" | open; top not run |
+| Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass all five in their whole runs (LVS traces metal to the pins; the kit has no LVS deck) | "lane_partition_final", "sketch_partition_final" | met on both partitions; top not run |
 | Fairness ECO | second revision | not started | | open |
 
-Detailed routing is no longer the bottleneck: with each partition's own
-global route layer capacities, which move nets off M2, the lane routed
-clean in 1 h 17 min on four threads and the sketch in 2 h 30 min on eight.
-Timing ECOs on routed databases are threshold voltage swaps
-(`flow/backend/eco_timing.tcl`, `eco_apply.tcl`), since the resizer's repair
-stops in the router on a database read from disk; they cannot mend the
-sketch's slew and hold misses. The top's global route shut M7 over the
-partitions (the router closes the top layer over a block obstructed on the
-layer below); the committed fix opens M8 at no capacity for the global
-route only, and with channel blockages, per-lane broadcast buffers and a
-taller north strip `make grt-skew_partitioner` reached 10 gcells of
-overflow (run "Top level global route with M7 open over the partitions").
+Detailed routing of the partitions takes 1 h 28 min for the lane on four
+threads and 2 h 30 min for the sketch on eight, with each partition's own
+global route layer capacities. Timing ECOs on routed databases are threshold
+voltage swaps (`flow/backend/eco_timing.tcl`, `eco_apply.tcl`), since the
+resizer's repair stops in the router on a database read from disk; they took
+the sketch from -49.7 to -4.2 ps (OpenRCX) but cannot mend its slew and hold
+misses. At the top, the global route opens M8 at no capacity so that M7
+stays open over the partitions, each strip has its own clock root, and the
+hot-set table's four refresh flags capture 100 ps late on purpose
+(`TOP_REGISTER_SKEW`); trials are in `runs/partition_signoff_2.rst`.
 
-Known weaknesses: six mutants survive the bench; four of them change only
-when a nearly full request queue refuses a lane, which the interface
-specification does not give cycle by cycle. The lane's accept gates are
-clocked by the project's own hook after the tree, with delay buffers ahead
-of each gate, and the partition feeds at the top step in delay buffers of
-about 20 ps, so a feed can overshoot its target by that much.
+Known weaknesses: in the sketch's control draw, mutant 106 survives (a write
+to one return slot of row 2, bank 0, lane 3 that overwrites bit 5 of the
+other slot's count); it reaches the ports only when both slots are full and
+row 2 holds the key's lowest counter, and no test makes that case. Three of
+the lane's 30 mutants and four of its 20 control mutants survive. The lane's
+accept gates are clocked by the project's own hook after the tree, with
+delay buffers ahead of each gate, and the partition feeds at the top step in
+delay buffers of about 20 ps, so a feed can overshoot its target by that
+much. The top's registers still spread over about 150 ps at SS after its
+tree (south strip behind long wires), which the core skew target of 100 ps
+does not allow.
 
 ## Building and testing
 
