@@ -25,10 +25,12 @@ slew on 176 pins, output setup -5.4 ps and hold -11.6 ps at macro read
 addresses, clock slew and port skew, and IR drop 1.45% against 1.0% (run
 "sketch_partition_final", commit e1a23f8 and later). The top is globally
 routed with 0 overflow (worst setup -42.9 ps at global route, commit
-2d6acbb) and was in detailed routing when this status was written; it has
-no GDS and no sign-off run yet. CI (`.ci/run`) passed at commit 809c4ef in a
-fresh clone with an empty home folder in 35 minutes ("ci: 8 passed, 0
-failed"). The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2): a later RTL
+2d6acbb) and was in detailed routing when this status was written (16,070
+violations after the first pass, 3,258 after the second); it has no GDS and
+no sign-off run yet. CI (`.ci/run`) passed at commit 2d6acbb in a
+fresh clone with an empty home folder in 52 minutes on a machine busy with
+the top's detailed route ("ci: 8 passed, 0 failed"; 35 minutes at commit
+809c4ef). The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2): a later RTL
 change needs a reason from a report, a review or a failing test, and must
 keep the sustained workload's port traces equal to the frozen RTL's cycle
 for cycle (`make compare-traces`). One such change was made: simulation-only
@@ -84,8 +86,8 @@ the lane's 30 mutants and four of its 20 control mutants survive. The lane's
 accept gates are clocked by the project's own hook after the tree, with
 delay buffers ahead of each gate, and the partition feeds at the top step in
 delay buffers of about 20 ps, so a feed can overshoot its target by that
-much. The top's registers still spread over about 150 ps at SS after its
-tree (south strip behind long wires), which the core skew target of 100 ps
+much. In the top's clock tree trial with strip roots its registers spread
+over about 150 ps at SS (the south strip behind long wires), which the core skew target of 100 ps
 does not allow.
 
 ## Building and testing
