@@ -26,7 +26,8 @@ addresses, clock slew and port skew, and IR drop 1.45% against 1.0% (run
 "sketch_partition_final", commit e1a23f8 and later). The top is globally
 routed with 0 overflow (worst setup -42.9 ps at global route, commit
 2d6acbb) and was in detailed routing when this status was written (16,070
-violations after the first pass, 3,258 after the second); it has no GDS and
+violations after the first pass, 15 after the seventh, 2 h 50 min on four
+threads); it has no GDS and
 no sign-off run yet. CI (`.ci/run`) passed at commit 2d6acbb in a
 fresh clone with an empty home folder in 52 minutes on a machine busy with
 the top's detailed route ("ci: 8 passed, 0 failed"; 35 minutes at commit
