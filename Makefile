@@ -14,13 +14,15 @@ PRESENT := $(foreach level,$(LEVELS),$(if $(wildcard $(RTL_DIR_$(level))/*.sv),$
 # The platform assigns DONT_USE_CELLS itself, so the full list goes on ORFS's
 # command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# ORFS runs each stage in one make job (-j1), so that a parallel make of
+# several levels never starts two of its steps at once.
 # Threads of each level's runs, pinned so that runs repeat exactly. The sketch
 # partition is the largest and gets eight.
 NUM_CORES := 4
 NUM_CORES_sketch_partition := 8
 NUM_CORES_lane_partition := 4
 NUM_CORES_skew_partitioner := 4
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
@@ -115,7 +117,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Each stage starts from the copied database of the stage before it, in a
 # work folder of its own, so a clock tree run never rebuilds placement and
 # never meets a placement run in progress.
-BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/backend.mk WORK_HOME=build/$(1)/backend \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
@@ -129,7 +131,7 @@ define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
 
-build/$(1)/grt.hash: build/$(1)/cts.hash $(wildcard flow/$(1)/global_route.tcl) FORCE
+build/$(1)/grt.hash: build/$(1)/cts.hash $(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_repair.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
