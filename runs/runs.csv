@@ -33,3 +33,4 @@ lane_partition_route_2,lane_partition,detailed route and ECO (ICGx3 accept gates
 lane_partition_final,lane_partition,signoff whole (SIGNOFF PASS),6.6,0.0,7.7,0,pass,2859
 sketch_partition_final,sketch_partition,signoff whole after the ECO (FAIL: mutants gatesim ir slack clocks electrical record),-5.4 (output),not read,-11.6,0,pass,12939
 skew_partitioner_cts_trial_4,skew_partitioner,clock tree in a scratch work folder (strip roots; refresh flags 100 ps late),-21.0,not read,-67.0,not run,not run,not read
+sketch_partition_global_route_5,sketch_partition,global route (leaf split; macro hold margin; slew and setup margins; second repair round),20.09 (flow constraints),not read,9.71 (flow constraints),0,not run,not read

@@ -7,3 +7,21 @@ include flow/backend.mk
 # The macros are clocked from the leaves of the register tree.
 export PRE_CTS_TCL = flow/backend/pre_cts_sketch.tcl
 export POST_CTS_TCL = flow/backend/post_cts_sketch.tcl
+
+# Clock leaves and macro hold margin (post_cts_sketch.tcl)
+export CLOCK_LEAF_SPAN_UM = 40
+export MACRO_HOLD_UNCERTAINTY = 41
+
+# Repair margins
+# Run "sketch_partition_final" left 176 pins over the 320 ps slew limit
+# after detailed routing, and setup and output misses of a few ps that the
+# timing ECO, which only swaps threshold voltages, could not take back. The
+# repairs after the tree and at global route keep these margins, and keep the
+# buffers that they insert.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SKIP_BUFFER_REMOVAL = 1
+
+# A second round of repair at global route (global_route_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = flow/sketch_partition/global_route_repair.tcl
