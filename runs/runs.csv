@@ -34,3 +34,7 @@ lane_partition_final,lane_partition,signoff whole (SIGNOFF PASS),6.6,0.0,7.7,0,p
 sketch_partition_final,sketch_partition,signoff whole after the ECO (FAIL: mutants gatesim ir slack clocks electrical record),-5.4 (output),not read,-11.6,0,pass,12939
 skew_partitioner_cts_trial_4,skew_partitioner,clock tree in a scratch work folder (strip roots; refresh flags 100 ps late),-21.0,not read,-67.0,not run,not run,not read
 sketch_partition_global_route_5,sketch_partition,global route (leaf split; macro hold margin; slew and setup margins; second repair round),20.09 (flow constraints),not read,9.71 (flow constraints),0,not run,not read
+lane_partition_final_2,lane_partition,signoff whole from make on a new machine with an empty build folder (SIGNOFF PASS; figures equal to lane_partition_final),6.6,0.0,7.7,0,pass,2859
+skew_partitioner_clock_tree_3a,skew_partitioner,clock tree from make (stock leaves; refresh flags 100 ps late),-48.96 (flow constraints),-905.2,10.0,not run,not run,not read
+skew_partitioner_clock_tree_3b,skew_partitioner,clock tree from make (long leaves split; search key 100 ps late),-16.18 (flow constraints),-30.6,-68.96 (scan inputs),not run,not run,not read
+skew_partitioner_clock_tree_3c,skew_partitioner,clock tree from make (and search estimate 100 ps late; scan-input hold step),0.17 (flow constraints),0.0,10.0,not run,not run,not read

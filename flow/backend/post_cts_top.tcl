@@ -19,6 +19,17 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# Split long clock leaves
+# The stock tree left south-strip leaves of up to 135 um: the minimum
+# tree's least_estimate[0] was clocked at 677 ps behind 60 ps of leaf wire
+# and 180 ps of slew, its neighbours at 613 ps (make build before the
+# split, placement parasitics at SS).
+source flow/backend/split_clock_leaves.tcl
+puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)]"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Mean arrival over the top's own core clock registers
 proc top_register_mean {} {
   set arrivals {}
@@ -153,7 +164,11 @@ estimate_parasitics -placement
 # until their mean arrival is that much later. The hot-set table's refresh
 # flags end the lookup from the lanes' offer index (a 32-way select and a
 # 33-bit compare after a crossing of the sketch), and their own paths have
-# over 250 ps to spare after the tree.
+# over 250 ps to spare after the tree. The search candidate key ends the
+# compare against the minimum tree's least estimate, which stands in the
+# south strip, and its own paths had 314 ps to spare after the tree; the
+# search candidate estimate ends the same compare, with 754 ps to spare on
+# its own paths.
 proc register_mean {pins} {
   set total 0.0
   foreach pin $pins {
@@ -264,4 +279,47 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Scan inputs that hold repair leaves short
+# The registers that capture late (TOP_REGISTER_SKEW) take their scan input
+# from chain neighbours clocked about 100 ps earlier. Repair left the search
+# key's scan inputs up to 69 ps short of hold (RSZ-0064) with over 1 ns of
+# setup to spare, so each scan input still short gets one delay buffer a
+# round, right at its pin.
+proc short_scan_inputs {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set scan_hold_buffers 0
+for {set round 0} {$round < 10} {incr round} {
+  set pins [short_scan_inputs $::env(HOLD_SLACK_MARGIN)]
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set input [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_hold_$scan_hold_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_hold_net_$scan_hold_buffers]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    incr scan_hold_buffers
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Scan-input hold buffers: $scan_hold_buffers in $round rounds"
 check_placement -verbose

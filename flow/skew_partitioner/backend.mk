@@ -13,5 +13,8 @@ export ADDITIONAL_GDS = build/lane_partition/final.gds build/sketch_partition/fi
 export PRE_CTS_TCL = flow/backend/pre_cts_top.tcl
 export POST_CTS_TCL = flow/backend/post_cts_top.tcl
 export PARTITION_LATENCY = build/%LEVEL%/grt_views/%LEVEL%_slow_latency.txt
-# Useful skew for the lookup from the lanes (post_cts_top.tcl)
-export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100
+# Useful skew for the lookup from the lanes and the search key (post_cts_top.tcl)
+export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.search_candidate_key* 100 \
+	u_hot_set_table.search_candidate_estimate* 100
+# Long clock leaves are split (split_clock_leaves.tcl)
+export CLOCK_LEAF_SPAN_UM = 40
