@@ -38,3 +38,4 @@ lane_partition_final_2,lane_partition,signoff whole from make on a new machine w
 skew_partitioner_clock_tree_3a,skew_partitioner,clock tree from make (stock leaves; refresh flags 100 ps late),-48.96 (flow constraints),-905.2,10.0,not run,not run,not read
 skew_partitioner_clock_tree_3b,skew_partitioner,clock tree from make (long leaves split; search key 100 ps late),-16.18 (flow constraints),-30.6,-68.96 (scan inputs),not run,not run,not read
 skew_partitioner_clock_tree_3c,skew_partitioner,clock tree from make (and search estimate 100 ps late; scan-input hold step),0.17 (flow constraints),0.0,10.0,not run,not run,not read
+skew_partitioner_global_route_3,skew_partitioner,global route from make (clock tree 3c),-2.86 (flow constraints),-2.9,10.0,0,not run,not read

@@ -1,0 +1,90 @@
+Rebuild from an empty build folder, the sketch's clock repair, the top's tree
+=============================================================================
+
+Commits 78f4a34 to d438500 and later. The build folder was empty at the
+start (a new machine), so every database below was built by ``make`` from
+committed files. Figures come from the logs named with them; excerpts only.
+
+Parallel make
+-------------
+
+``make -j3 final-lane_partition place-sketch_partition place-skew_partitioner``
+first failed in synthesis: the ORFS sub-make inherited the job server and
+ran its canonicalization and synthesis steps at once (``1_1_yosys_canonicalize.rtlil``
+not found). ORFS now runs as one job (``-j1``) inside a parallel make.
+
+Lane partition: sign-off again
+------------------------------
+
+Rebuilt through ``make final-lane_partition`` and ``make views-lane_partition``,
+then ``signoff run signoff/lane_partition.toml -j 4 --record`` (run
+``lane_partition_final_2``)::
+
+  ECO before: worst setup 3.1 ps (functional), worst hold 7.7 ps (scan enable free), 0 slew and 0 capacitance violations
+  SIGNOFF PASS lane_partition: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  figures: ... cell_area_um2=2859.4 ... setup_slack_ns=0.006552 hold_slack_ns=0.007683 timed_endpoints=16998 ...
+
+The recorded figures in ``runs/signoff.csv`` are unchanged from run
+``lane_partition_final``: the flow repeats exactly at four threads.
+
+Sketch partition: clock leaves, macro hold margin, repair margins
+-----------------------------------------------------------------
+
+Run ``sketch_partition_final`` left clock slew (140 ps at TT on 139 bank
+write-word registers), macro read-address hold (-11.6 ps at FF), 176 slew
+pins and a few ps of setup. Changes (commit 4963e66):
+
+* leaves over 40 um (half perimeter) split by a copy of their driver: 28
+* the macro clock pins on the nearest register-tree leaf, as before
+* 41 ps of hold uncertainty on the macros' read clock, in the flow only
+* ``repair_design`` before ``repair_timing`` after the tree; 20% slew and
+  load margins and 20 ps of setup margin; a second repair round at global
+  route (``flow/sketch_partition/global_route_repair.tcl``)
+
+Two trials of a clock buffer for each macro were stopped during the tree's
+repair (``4_1_cts.log``)::
+
+  buffer fed from the nearest leaf's feed:      macros 62 to 124 ps behind their banks' registers
+  and moved one level up when late:             30 to 60 ps behind; worst scan-input hold before repair -143 ps (was -62)
+
+From make (``4_1_cts.log``, ``5_1_grt.log``)::
+
+  Clock leaves split: 28
+  [INFO RSZ-0032] Inserted 7500 hold buffers.                  (after the tree, hold 6.2 ps against the 10 ps margin)
+  Final congestion report: Total ... 42.65% ... 0 / 0 / 0      (global route)
+  worst slack max 20.09                                        (global route, flow constraints)
+  worst slack min 9.71
+  _132076_/C  320.00  341.09  -21.09 (VIOLATED)               (the one slew pin left, flow's estimate)
+
+Detailed routing at eight threads: 36,119 violations after the first pass
+(35 min), 6,314 after the second (49 min), 30 to 33 GB.
+
+Top: clock tree
+---------------
+
+From make, with the sketch's and lanes' global-route views
+(``4_1_cts.log``; setup and hold in the flow's constraints after the tree's
+repair; figures at SS unless named):
+
+==========================================  ===========  ===========  ==================
+Tree                                        Setup        Hold         Hold buffers
+==========================================  ===========  ===========  ==================
+strip roots, refresh flags 100 ps late      -48.96 ps    met          2,809
+and leaves over 40 um split (8), search     -16.18 ps    -68.96 ps    (scan inputs short)
+key 100 ps late
+and search estimate 100 ps late, scan-      +0.17 ps     met          821
+input hold step
+==========================================  ===========  ===========  ==================
+
+The first tree clocked ``u_minimum_tree.least_estimate[0]`` at 677 ps behind
+60 ps of leaf wire and 180 ps of slew (its neighbours 613 ps, the
+north-strip capture 516 ps), and the search candidate's compare against it
+missed by 49 ps. The search key and estimate registers' own paths had 314
+and 754 ps to spare, so they capture 100 ps late. The scan-input step
+(``post_cts_top.tcl``) found nothing left to do on the last tree; on the
+second tree's database it placed 208 buffers in 7 rounds and left no scan
+input short.
+
+Global route (``5_1_grt.log``): 0 overflow, setup -2.86 ps at
+``u_hot_set_table.g_key[13].u_key_gate.u_cell/ENA`` after repair, 488 more
+hold buffers, hold met.
