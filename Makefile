@@ -224,7 +224,9 @@ signoff:
 	scripts/signoff_all.sh
 
 # Port traces of the sustained workloads against the frozen RTL
-FROZEN ?= rtl-freeze
+# The frozen RTL: the commit tagged rtl-freeze, named by its hash so that a
+# checkout without tags still finds it
+FROZEN ?= 2c0c2c283e406c8701617967af355bfb2691842b
 COMPARE_TRACES_OUT ?= build/compare_traces
 .PHONY: compare-traces
 compare-traces:
