@@ -56,8 +56,20 @@ From make (``4_1_cts.log``, ``5_1_grt.log``)::
   worst slack min 9.71
   _132076_/C  320.00  341.09  -21.09 (VIOLATED)               (the one slew pin left, flow's estimate)
 
-Detailed routing at eight threads: 36,119 violations after the first pass
-(35 min), 6,314 after the second (49 min), 30 to 33 GB.
+Detailed routing at eight threads (``5_2_route.log``): 36,119, 6,314,
+5,117, 183, 6, 1, 1 and 0 violations, 2 h 43 min, 33.0 GB peak; the second
+and third passes' violations were mostly M2 end-of-line keep-outs (2,178
+of 5,117). The timing ECO under OpenRCX (``5_4_eco.log``)::
+
+  ECO before: worst setup -44.6 ps (functional), worst hold -1.9 ps (scan enable free), 1 slew and 0 capacitance violations
+  ECO round 1: 44 swaps taken back for hold
+  ECO round 1: 146 cells swapped to a faster flavour, worst setup 7.6 ps, worst hold -1.9 ps
+  ECO after: worst setup 7.6 ps (functional), worst hold -1.9 ps (scan enable free), 1 slew and 0 capacitance violations
+
+The top's detailed route could not run beside it: two starts (six and
+three threads) were stopped by the kernel for memory at 15.3 GB, with the
+sketch's route at 33 GB of the machine's 47 (the top's runs were marked
+first to go).
 
 Top: clock tree
 ---------------
