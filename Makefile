@@ -65,10 +65,13 @@ PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl
 
 # A stage runs again when the content of its inputs changes. Each hash file
 # is rewritten only when its content differs, so dates alone never rebuild.
+# The temporary file carries the shell's process number, since two makes
+# run side by side (a partition's views beside the top's route) evaluate the
+# same hashes.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "Inputs of $@ changed"; fi
 endef
 
 define level_rules
