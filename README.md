@@ -15,36 +15,48 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. The lane partition is signed off:
-`signoff run signoff/lane_partition.toml` reads SIGNOFF PASS, 26 checks
-(commit cc49c8c, run "lane_partition_final" in
-`runs/partition_signoff_2.rst`). The sketch partition's whole run from the
-make-built GDS passes 23 checks, among them DRC, LVS, equivalence, gate
-simulation and mutants, and leaves four open with rows in `signoff/pending`:
-slew on 176 pins, output setup -5.4 ps and hold -11.6 ps at macro read
-addresses, clock slew and port skew, and IR drop 1.45% against 1.0% (run
-"sketch_partition_final", commit e1a23f8 and later). The top is globally
-routed with 0 overflow (worst setup -42.9 ps at global route, commit
-2d6acbb) and was in detailed routing when this status was written (16,070
-violations after the first pass, 15 after the seventh, 2 h 50 min on four
-threads); it has no GDS and
-no sign-off run yet. CI (`.ci/run`) passed at commit 2d6acbb in a
-fresh clone with an empty home folder in 52 minutes on a machine busy with
-the top's detailed route ("ci: 8 passed, 0 failed"; 35 minutes at commit
-809c4ef). The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2): a later RTL
-change needs a reason from a report, a review or a failing test, and must
-keep the sustained workload's port traces equal to the frozen RTL's cycle
-for cycle (`make compare-traces`). One such change was made: simulation-only
-reset guards on three assertions (commit df06d8f), for the failing gate
-simulations; the synthesized netlists did not change. Figures below come
-from the runs recorded in `runs/`; each row names its source.
+The design is **not signed off**. Every database named below was rebuilt
+by `make` from committed files, starting from an empty build folder on a
+new machine (commits 78f4a34 to 69577d0; `runs/rebuild_and_top_tree.rst`).
+
+- **Lane partition: signed off.** `signoff run signoff/lane_partition.toml`
+  reads SIGNOFF PASS, 26 checks, with figures equal to the earlier run (run
+  "lane_partition_final_2"; setup +6.6 ps, hold +7.7 ps).
+- **Sketch partition: routed, four checks open.** After the clock-leaf split,
+  the flow-only hold margin at the macros and the repair margins (commit
+  4963e66), detailed routing ended at 0 violations (2 h 43 min, eight
+  threads, 33 GB) and the ECO at +7.6 ps (OpenRCX). Its whole sign-off run
+  (run "sketch_partition_final_2") has setup met and leaves open, each
+  with a row in `signoff/pending`: hold -1.3 ps at FF on 2 scan inputs
+  (was -11.6 ps on 61 macro inputs, and -5.4 ps output setup), slew on 1
+  pin (was 176), clock slew 117 ps on 125 pins and port skew 69.6 ps
+  (leaves that carry the macro clock pins), and IR drop 1.45% against 1.0%.
+- **Top: globally routed, in detailed routing.** With long clock leaves
+  split and the search candidate's key and estimate registers capturing
+  100 ps late, the tree's repair ends at +0.17 ps and global route at
+  -2.86 ps in the flow's constraints (0 overflow, hold met; commit
+  d438500). Its detailed route could not run beside the sketch's (stopped
+  twice by the kernel for memory at 15.3 GB) and was started after it; the
+  top has no GDS and no sign-off run yet.
+- CI (`.ci/run`) passed at commit 5c8950c in a fresh clone with an empty
+  home folder in 45 minutes ("ci: 8 passed, 0 failed").
+
+The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
+compare-traces` names the commit, since a checkout may lack the tag): a
+later RTL change needs a reason from a report, a review or a failing test,
+and must keep the sustained workload's port traces equal to the frozen
+RTL's cycle for cycle (`make compare-traces`, PASS for uniform and Zipf,
+24,381 cycles each, this session). One such change was made:
+simulation-only reset guards on three assertions (commit df06d8f), for the
+failing gate simulations; the synthesized netlists did not change. Figures
+below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off -5.4 ps on one output (clear_done), internal paths met; top -42.9 ps at global route | "lane_partition_final", "sketch_partition_final", `runs/runs.csv` | met on the lane |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off met (ECO +7.6 ps under OpenRCX); top -2.86 ps at global route (flow constraints) | "lane_partition_final_2", "sketch_partition_final_2", `runs/runs.csv` | met on both partitions |
 | Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
 | Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
-| Hold at SS and FF, 8 ps | met | lane +7.7 ps beyond the 8 ps uncertainty, every corner and mode; sketch -11.6 ps at FF on 61 macro read-address inputs | "lane_partition_final", "sketch_partition_final" | met on the lane |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps beyond the 8 ps uncertainty, every corner and mode; sketch -1.3 ps at FF on 2 scan inputs | "lane_partition_final_2", "sketch_partition_final_2" | met on the lane |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
@@ -52,15 +64,15 @@ from the runs recorded in `runs/`; each row names its source.
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | routed lane 8.6% (1,464 of 17,067 logic cells), routed sketch 13.8% (13,667 of 99,376) | `make layout-check-LEVEL` at commit 90ba0b3 | met on both partitions |
-| Utilization | lane 56%, sketch 52% | routed lane 65.9% of its 4,367 um2 core, outside the 55% to 62% band; routed sketch 57.6% of 32,473 um2, inside 51% to 58% | `make layout-check-LEVEL` at commit 90ba0b3 | met on the sketch, open on the lane |
+| SLVT share | at most 35% of cells | routed lane 8.6% (1,464 of 17,067 logic cells), routed sketch 13.6% (13,741 of 100,677) | `make layout-check-LEVEL` at commit 69577d0 | met on both partitions |
+| Utilization | lane 56%, sketch 52% | routed lane 65.9% of its 4,367 um2 core, outside the 55% to 62% band; routed sketch 57.9% of 32,473 um2, inside 51% to 58% | `make layout-check-LEVEL` at commit 69577d0 | met on the sketch, open on the lane |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
 | Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
 | Routing layers | partitions M6, top M7, M8 and M9 power | routed partitions: signal wires on M2 to M6, supplies on M1 to M6, every net routed; top in detailed routing | `make layout-check-LEVEL` | met on both partitions |
 | Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final", "sketch_partition_final" | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final_2", "sketch_partition_final_2" | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 after three request tests were added | "lane_partition_final", "sketch_partition_final" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
@@ -68,16 +80,19 @@ from the runs recorded in `runs/`; each row names its source.
 | Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass all five in their whole runs (LVS traces metal to the pins; the kit has no LVS deck) | "lane_partition_final", "sketch_partition_final" | met on both partitions; top not run |
 | Fairness ECO | second revision | not started | | open |
 
-Detailed routing of the partitions takes 1 h 28 min for the lane on four
-threads and 2 h 30 min for the sketch on eight, with each partition's own
-global route layer capacities. Timing ECOs on routed databases are threshold
+Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
+min for the sketch on eight (33 GB), with each partition's own global route
+layer capacities; the top's route (about 15 GB) cannot run beside the
+sketch's on a 47 GB machine. Timing ECOs on routed databases are threshold
 voltage swaps (`flow/backend/eco_timing.tcl`, `eco_apply.tcl`), since the
 resizer's repair stops in the router on a database read from disk; they took
-the sketch from -49.7 to -4.2 ps (OpenRCX) but cannot mend its slew and hold
-misses. At the top, the global route opens M8 at no capacity so that M7
-stays open over the partitions, each strip has its own clock root, and the
-hot-set table's four refresh flags capture 100 ps late on purpose
-(`TOP_REGISTER_SKEW`); trials are in `runs/partition_signoff_2.rst`.
+the sketch from -44.6 to +7.6 ps (OpenRCX) but cannot mend slew or hold. At
+the top, the global route opens M8 at no capacity so that M7 stays open over
+the partitions, each strip has its own clock root, leaves over 40 um are
+split after the tree, and the hot-set table's refresh flags and search
+candidate registers capture 100 ps late on purpose (`TOP_REGISTER_SKEW`);
+trials are in `runs/partition_signoff_2.rst` and
+`runs/rebuild_and_top_tree.rst`.
 
 Known weaknesses: in the sketch's control draw, mutant 106 survives (a write
 to one return slot of row 2, bank 0, lane 3 that overwrites bit 5 of the
@@ -88,8 +103,14 @@ accept gates are clocked by the project's own hook after the tree, with
 delay buffers ahead of each gate, and the partition feeds at the top step in
 delay buffers of about 20 ps, so a feed can overshoot its target by that
 much. In the top's clock tree trial with strip roots its registers spread
-over about 150 ps at SS (the south strip behind long wires), which the core skew target of 100 ps
-does not allow.
+over about 150 ps at SS (the south strip behind long wires), which the core
+skew target of 100 ps does not allow; the leaf split has not yet been
+measured against it. The sketch's macro clock pins hang on the nearest
+register-tree leaf after the tree, which leaves those leaves' clock slew
+over the limit; two trials of a clock buffer for each macro were stopped
+(`runs/rebuild_and_top_tree.rst`). The sketch's post-tree hook holds its own
+copy of the leaf split that `flow/backend/split_clock_leaves.tcl` gives the
+top, until the sketch is next rebuilt.
 
 ## Building and testing
 
@@ -99,7 +120,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 35 minutes on 15 cores from an empty build folder in a fresh clone at commit 809c4ef, beside a global route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 45 minutes on 15 cores from an empty build folder in a fresh clone at commit 5c8950c, beside the sketch's detailed route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
