@@ -100,3 +100,28 @@ input short.
 Global route (``5_1_grt.log``): 0 overflow, setup -2.86 ps at
 ``u_hot_set_table.g_key[13].u_key_gate.u_cell/ENA`` after repair, 488 more
 hold buffers, hold met.
+
+Sketch: whole sign-off
+----------------------
+
+Run ``sketch_partition_final_2`` (``signoff run signoff/sketch_partition.toml
+-j 4 --record`` on the make-built final database, after ``make
+views-sketch_partition``)::
+
+  FAIL  slew/func/SS: 1 pins over; worst _132076_/C 0.361 ns (at most 0.32)
+  FAIL  hold/func/FF: -0.001324 ns (at least 0), ...gen_return[2].held_count[7]$_DFFE_PP_/QN to ...gen_bank[7].u_bank.gen_return[3].held_tag[4]$_DFFE_PP_/SI; 2 of 26716 endpoints miss
+  FAIL  drop/VDD: 1.4547 % (at most 1), 10.2 mV at gen_row[2].gen_bank[5].u_bank.u_ram.u_macro
+  FAIL  drop/VSS: 1.3471 % (at most 1), 9.43 mV at gen_row[1].gen_bank[5].u_bank.u_ram.u_macro
+  FAIL  port_skew/func/SS/core_clk: 0.069588 ns (at most 0.0588), ...gen_bank[4].u_bank.write_word[1]$_DFF_P_/CLK at 0.4826, mean 0.413; 5 of 597 port registers over
+  FAIL  slew/func/TT: 117.36 ps (at most 60), ...gen_bank[4].u_bank.write_word[1]$_DFF_P_/CLK; 125 of 12218 pins over
+  PASS  gatesim 24 of 24, drc 3 of 3, mutants 2 of 2, lvs 7 of 7, equiv 6 of 6, power 3 of 3
+  figures: ... cell_area_um2=13065 ... power_mw=168.25 period_ns=1.176 setup_slack_ns=0.011272 hold_slack_ns=-0.001324 ...
+  SIGNOFF OPEN sketch_partition (not signed off): 23 passed; open: ir, slack, clocks, electrical
+
+Against run ``sketch_partition_final``: setup from -5.4 ps (output) to
++11.3 ps, the macro read-address holds met (61 endpoints missed by up to
+11.6 ps), slew pins from 176 to 1, clock slew from 140 to 117 ps. The worst
+clock pin's leaf, ``clknet_leaf_178_core_clk_regs``, also carries two
+macros' ``rclk`` and ``wclk``, hung on it after the tree. ``make
+layout-check-sketch_partition``: SLVT 13.6%, utilization 57.9% (band 51% to
+58%), every other check passed.

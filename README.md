@@ -74,10 +74,10 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final_2", "sketch_partition_final_2" | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
-| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 after three request tests were added | "lane_partition_final", "sketch_partition_final" | met on both partitions |
+| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
-| Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass all five in their whole runs (LVS traces metal to the pins; the kit has no LVS deck) | "lane_partition_final", "sketch_partition_final" | met on both partitions; top not run |
+| Gate simulation, equivalence, DRC, LVS, power | pass | both partitions pass all five in their whole runs (LVS traces metal to the pins; the kit has no LVS deck) | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions; top not run |
 | Fairness ECO | second revision | not started | | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
