@@ -125,3 +125,10 @@ clock pin's leaf, ``clknet_leaf_178_core_clk_regs``, also carries two
 macros' ``rclk`` and ``wclk``, hung on it after the tree. ``make
 layout-check-sketch_partition``: SLVT 13.6%, utilization 57.9% (band 51% to
 58%), every other check passed.
+
+A scratch clock tree of the sketch (``do-cts`` in a work folder outside the
+build, from the make-built placement) moved the leaf split after the macro
+clock pins were hung on, with ``rclk`` and ``wclk`` counted as leaf sinks: it
+split the same 28 leaves, so the leaves that carry macro pins span under
+40 um and their clock slew comes from their load, not their length. It was
+stopped after the split.
