@@ -132,3 +132,14 @@ clock pins were hung on, with ``rclk`` and ``wclk`` counted as leaf sinks: it
 split the same 28 leaves, so the leaves that carry macro pins span under
 40 um and their clock slew comes from their load, not their length. It was
 stopped after the split.
+
+Top: detailed route
+-------------------
+
+``make final-skew_partitioner NUM_CORES_skew_partitioner=7`` from commit
+d438500, started after the sketch's route had ended (``5_2_route.tmp.log``)::
+
+  passes:      15,285   3,415   2,780   323   46   20 violations
+  first pass:  26 min;  second: 36 min, 18.6 GB peak
+
+It was still running when these figures were written.
