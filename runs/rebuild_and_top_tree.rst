@@ -139,7 +139,7 @@ Top: detailed route
 ``make final-skew_partitioner NUM_CORES_skew_partitioner=7`` from commit
 d438500, started after the sketch's route had ended (``5_2_route.tmp.log``)::
 
-  passes:      15,285   3,415   2,780   323   46   20 violations
+  passes:      15,285   3,415   2,780   323   46   20   18 violations
   first pass:  26 min;  second: 36 min, 18.6 GB peak
 
 It was still running when these figures were written.

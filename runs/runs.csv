@@ -42,4 +42,4 @@ skew_partitioner_global_route_3,skew_partitioner,global route from make (clock t
 sketch_partition_detailed_route_3,sketch_partition,detailed route and ECO from make (0 violations; 2 h 43 min at 8 threads),7.6 (OpenRCX; functional),not read,-1.9 (scan enable free),0,0,not read
 skew_partitioner_detailed_route_2,skew_partitioner,detailed route beside the sketch route (stopped by the kernel for memory twice at 15.3 GB),not run,not run,not run,0,not run,not read
 sketch_partition_final_2,sketch_partition,signoff whole from make after the leaf split and repair margins (OPEN: ir slack clocks electrical),11.3,not read,-1.3,0,pass,13065
-skew_partitioner_detailed_route_3,skew_partitioner,detailed route from make at 7 threads (20 violations after six passes; still running at the end of the session),not run,not run,not run,0,20,not read
+skew_partitioner_detailed_route_3,skew_partitioner,detailed route from make at 7 threads (18 violations after seven passes; still running at the end of the session),not run,not run,not run,0,18,not read

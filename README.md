@@ -37,9 +37,9 @@ new machine (commits 78f4a34 to 69577d0; `runs/rebuild_and_top_tree.rst`).
   -2.86 ps in the flow's constraints (0 overflow, hold met; commit
   d438500). Its detailed route could not run beside the sketch's (stopped
   twice by the kernel for memory at 15.3 GB); started after it on seven
-  threads, it went 15,285, 3,415, 2,780, 323, 46 and 20 violations over its
-  first six passes in 2 h 10 min and was still running at the end of the
-  session. The top has no GDS and no sign-off run yet, so flat timing,
+  threads, it went 15,285, 3,415, 2,780, 323, 46, 20 and 18 violations over
+  its first seven passes in 2 h 30 min and was still running at the end of
+  the session, as the previous top route did at 15. The top has no GDS and no sign-off run yet, so flat timing,
   `make layout-check` of the top and `make signoff` have not run either.
 - CI (`.ci/run`) passed at commit 5c8950c in a fresh clone with an empty
   home folder in 45 minutes ("ci: 8 passed, 0 failed").
