@@ -127,9 +127,9 @@ BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
 FINAL_SCRIPTS := flow/scripts/upper_layer_rc.tcl
 CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_lane.tcl flow/backend/post_cts_lane.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
-	flow/backend/post_cts_sketch.tcl
+	flow/backend/post_cts_sketch.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
-	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl $(foreach block,$(PARTITIONS),build/$(block)/grt_views.hash)
+	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl $(foreach block,$(PARTITIONS),build/$(block)/grt_views.hash)
 define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)

@@ -4,8 +4,8 @@
 # on 139 bank write-word register clock pins, whose leaf nets spanned most of
 # a bank, and 61 macro read-address inputs 11.6 ps short of hold at FF. The
 # steps below split long leaves, hang the macro clock pins on the register
-# tree, add a flow-only hold margin at the macros, and repair slew before
-# timing.
+# tree with a driver of their own beside each leaf's, add a flow-only hold
+# margin at the macros, and repair slew before timing.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,87 +51,9 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split long clock leaves
-# A leaf net (driven by a tree buffer or a clock gate, loading only the
-# clock pins of registers and gates)
-# whose sinks span more than CLOCK_LEAF_SPAN_UM (half perimeter) is split
-# in two along its longer side, and the second half gets a copy of the
-# driver fed from the same inputs, so that both halves keep the tree depth.
-# Each driver moves to the centre of its half.
-set span_limit [expr {$::env(CLOCK_LEAF_SPAN_UM) * $dbu}]
-set split_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set splits 0
-  foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq {}} {
-      continue
-    }
-    set instance [$driver getInst]
-    set master [[$instance getMaster] getName]
-    if {![string match BUF* $master] && ![string match ICG* $master]} {
-      continue
-    }
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        lappend sinks [list $iterm {*}[iterm_center $iterm]]
-        set sink_master [[[$iterm getInst] getMaster] getName]
-        if {[[$iterm getMTerm] getName] ne "CLK"
-            || !([string match *DF* $sink_master] || [string match ICG* $sink_master])} {
-          set leaf 0
-        }
-      }
-    }
-    if {!$leaf || [llength $sinks] < 4} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span_limit} {
-      continue
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set first [lrange $sinks 0 [expr {$half - 1}]]
-    set second [lrange $sinks $half end]
-    set name [$instance getName]_split$round
-    set copy [odb::dbInst_create $block [$instance getMaster] $name]
-    set copy_net [odb::dbNet_create $block ${name}_clock]
-    $copy_net setSigType CLOCK
-    foreach iterm [$instance getITerms] {
-      set input_net [$iterm getNet]
-      if {$iterm eq $driver || $input_net eq {} || [$iterm isOutputSignal]
-          || [$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
-    }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    foreach sink $second {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    foreach pair [list [list $instance $first] [list $copy $second]] {
-      lassign $pair cell group
-      set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-      set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-      $cell setLocation $cx $cy
-      $cell setPlacementStatus PLACED
-    }
-    incr splits
-  }
-  incr split_count $splits
-  if {$splits == 0} {
-    break
-  }
-}
-puts "Clock leaves split: $split_count"
+# Split long clock leaves (CLOCK_LEAF_SPAN_UM, half perimeter)
+source flow/backend/split_clock_leaves.tcl
+puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)]"
 global_connect
 
 # Leaves of the ungated register tree
@@ -165,6 +87,7 @@ if {[llength $leaves] == 0} {
 # leaf's feed net or from a level above it and delayed towards the bank's
 # register mean: the macros still came 30 to 60 ps behind their banks, and
 # the worst scan-input hold before repair went from -62 to -143 ps.
+set macro_leaf_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   set iterm [[$block findInst $name] findITerm $pin]
@@ -180,9 +103,46 @@ foreach entry $::macro_clock_pins {
     }
   }
   $iterm connect $best
+  dict lappend macro_leaf_pins [$best getName] $iterm
   puts [format "%s/%s on %s, %.1f um from its buffer" $name $pin [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# A driver of their own for the macro clock pins of each leaf
+# Run "sketch_partition_final_2" read 117 ps of clock slew at TT (limit
+# 60 ps) on 125 register clock pins of the leaves that also carried macro
+# clock pins, and port skew 10.8 ps over on five of their write-word
+# registers: those leaves span under 40 um, so the slew is the macros' load.
+# Each such leaf's macro pins move to a copy of the leaf's buffer, fed from
+# the leaf buffer's own input and placed at the pins' centre, so that the
+# macros keep the registers' tree depth and the registers lose the load.
+set macro_drivers 0
+dict for {leaf_name iterms} $macro_leaf_pins {
+  set leaf_net [$block findNet $leaf_name]
+  set driver [net_driver $leaf_net]
+  set instance [$driver getInst]
+  set name [$instance getName]_macros
+  set copy [odb::dbInst_create $block [$instance getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_clock]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$instance findITerm A] getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $copy setPlacementStatus PLACED
+  incr macro_drivers
+}
+puts "Macro clock drivers: $macro_drivers, for [llength $::macro_clock_pins] macro clock pins"
+global_connect
 estimate_parasitics -placement
 
 # Flow-only hold margin on the macro clock pins
@@ -201,4 +161,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Scan inputs short of the scan-input hold margin
+# Run "sketch_partition_final_2" read two scan inputs of the bank return
+# registers 1.3 ps short of hold at FF, where the flow's global route read
+# hold met at its 10 ps margin. Scan inputs below SCAN_HOLD_MARGIN get one
+# delay buffer a round at their pin; shift runs at a tenth of the clock.
+source flow/backend/scan_input_hold.tcl
+puts "Scan-input hold buffers: [scan_input_hold $::env(SCAN_HOLD_MARGIN)]"
 check_placement -verbose

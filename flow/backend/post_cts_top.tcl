@@ -286,40 +286,6 @@ detailed_placement
 # key's scan inputs up to 69 ps short of hold (RSZ-0064) with over 1 ns of
 # setup to spare, so each scan input still short gets one delay buffer a
 # round, right at its pin.
-proc short_scan_inputs {margin} {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max $margin] {
-    set pin [$path_end pin]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-set scan_hold_buffers 0
-for {set round 0} {$round < 10} {incr round} {
-  set pins [short_scan_inputs $::env(HOLD_SLACK_MARGIN)]
-  if {![llength $pins]} {
-    break
-  }
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set input [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_hold_$scan_hold_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_hold_net_$scan_hold_buffers]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    incr scan_hold_buffers
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "Scan-input hold buffers: $scan_hold_buffers in $round rounds"
+source flow/backend/scan_input_hold.tcl
+puts "Scan-input hold buffers: [scan_input_hold $::env(HOLD_SLACK_MARGIN)]"
 check_placement -verbose

@@ -4,8 +4,8 @@
 # pins of registers and gates) whose sinks span more than span_um (half
 # perimeter) is split in two along its longer side, and the second half gets
 # a copy of the driver fed from the same inputs, so that both halves keep
-# the tree depth. Each driver moves to the centre of its half. The sketch
-# partition's hook holds the same steps inline.
+# the tree depth. Each driver moves to the centre of its half. Sourced by
+# the sketch partition's and the top's hooks after the tree.
 
 proc split_clock_net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -16,10 +16,14 @@ add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}
 add_pdn_connect -grid partition -layers {M5 M6}
 
-# Counter macros: their M4 rails meet the M5 straps that cross them
+# Counter macros: M5 straps of their own, three pairs across each 8.4 um
+# macro, meet its M4 rails and the partition's M6 straps. The partition's
+# M5 pitch alone left 1.45% of static drop at the macros.
 if {[llength [find_macros]]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 }
 

@@ -11,6 +11,9 @@ export POST_CTS_TCL = flow/backend/post_cts_sketch.tcl
 # Clock leaves and macro hold margin (post_cts_sketch.tcl)
 export CLOCK_LEAF_SPAN_UM = 40
 export MACRO_HOLD_UNCERTAINTY = 41
+# Scan inputs below this hold slack (ps) after the tree's repair get a delay
+# buffer each; the flow's 10 ps margin left two at -1.3 ps in sign-off
+export SCAN_HOLD_MARGIN = 20
 
 # Repair margins
 # Run "sketch_partition_final" left 176 pins over the 320 ps slew limit
