@@ -43,3 +43,5 @@ sketch_partition_detailed_route_3,sketch_partition,detailed route and ECO from m
 skew_partitioner_detailed_route_2,skew_partitioner,detailed route beside the sketch route (stopped by the kernel for memory twice at 15.3 GB),not run,not run,not run,0,not run,not read
 sketch_partition_final_2,sketch_partition,signoff whole from make after the leaf split and repair margins (OPEN: ir slack clocks electrical),11.3,not read,-1.3,0,pass,13065
 skew_partitioner_detailed_route_3,skew_partitioner,detailed route from make at 7 threads (18 violations after seven passes; still running at the end of the session),not run,not run,not run,0,18,not read
+sketch_partition_cts_trial_drivers,sketch_partition,clock tree trial (macro clock drivers; scan step at 20 ps; stopped at global route),20.0 (flow constraints; after repair),not read,7.4 (flow; before the scan step),not run,not run,not read
+sketch_partition_cts_trial_leaf,sketch_partition,clock tree trial (macro pins on the leaf; scan step at 10 ps; stopped),not read,not read,-12.3 (flow; before the scan step),not run,not run,not read

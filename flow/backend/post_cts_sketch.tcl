@@ -116,7 +116,15 @@ foreach entry $::macro_clock_pins {
 # Each such leaf's macro pins move to a copy of the leaf's buffer, fed from
 # the leaf buffer's own input and placed at the pins' centre, so that the
 # macros keep the registers' tree depth and the registers lose the load.
+# On one placement, the worst scan-input hold before repair read -106 ps
+# with these drivers and -154 ps without them (the leaves' registers late
+# behind the macros' load), and repair inserted 12,748 and 11,245 hold
+# buffers (runs/sketch_macro_clock_drivers.rst). MACRO_CLOCK_DRIVERS = 0
+# leaves the macro pins on the leaf.
 set macro_drivers 0
+if {!$::env(MACRO_CLOCK_DRIVERS)} {
+  set macro_leaf_pins [dict create]
+}
 dict for {leaf_name iterms} $macro_leaf_pins {
   set leaf_net [$block findNet $leaf_name]
   set driver [net_driver $leaf_net]

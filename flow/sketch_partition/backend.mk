@@ -11,9 +11,15 @@ export POST_CTS_TCL = flow/backend/post_cts_sketch.tcl
 # Clock leaves and macro hold margin (post_cts_sketch.tcl)
 export CLOCK_LEAF_SPAN_UM = 40
 export MACRO_HOLD_UNCERTAINTY = 41
+# A copy of the leaf buffer for the macro clock pins of each leaf (1) or
+# the macro pins on the leaf itself (0)
+export MACRO_CLOCK_DRIVERS = 1
 # Scan inputs below this hold slack (ps) after the tree's repair get a delay
-# buffer each; the flow's 10 ps margin left two at -1.3 ps in sign-off
-export SCAN_HOLD_MARGIN = 20
+# buffer each. At 20 ps a trial added 6,811 buffers in ten rounds and did
+# not converge; at the repair's own margin it takes the pins that repair
+# left short (RSZ-0064): 19 buffers in two rounds on the trial without
+# macro clock drivers.
+export SCAN_HOLD_MARGIN = 10
 
 # Repair margins
 # Run "sketch_partition_final" left 176 pins over the 320 ps slew limit
