@@ -45,3 +45,5 @@ sketch_partition_final_2,sketch_partition,signoff whole from make after the leaf
 skew_partitioner_detailed_route_3,skew_partitioner,detailed route from make at 7 threads (18 violations after seven passes; still running at the end of the session),not run,not run,not run,0,18,not read
 sketch_partition_cts_trial_drivers,sketch_partition,clock tree trial (macro clock drivers; scan step at 20 ps; stopped at global route),20.0 (flow constraints; after repair),not read,7.4 (flow; before the scan step),not run,not run,not read
 sketch_partition_cts_trial_leaf,sketch_partition,clock tree trial (macro pins on the leaf; scan step at 10 ps; stopped),not read,not read,-12.3 (flow; before the scan step),not run,not run,not read
+sketch_partition_global_route_6,sketch_partition,global route from make (macro clock drivers; scan-input step; M5 straps over the macros),20.06 (flow constraints),not read,8.29 (flow constraints),0,not run,not read
+skew_partitioner_global_route_3,skew_partitioner,global route from make (7 leaf splits; 2264 hold buffers after the tree),0.21 (flow constraints),not read,10.0 (flow constraints),0,not run,not read
