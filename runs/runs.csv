@@ -47,3 +47,6 @@ sketch_partition_cts_trial_drivers,sketch_partition,clock tree trial (macro cloc
 sketch_partition_cts_trial_leaf,sketch_partition,clock tree trial (macro pins on the leaf; scan step at 10 ps; stopped),not read,not read,-12.3 (flow; before the scan step),not run,not run,not read
 sketch_partition_global_route_6,sketch_partition,global route from make (macro clock drivers; scan-input step; M5 straps over the macros),20.06 (flow constraints),not read,8.29 (flow constraints),0,not run,not read
 skew_partitioner_global_route_3,skew_partitioner,global route from make (7 leaf splits; 2264 hold buffers after the tree),0.21 (flow constraints),not read,10.0 (flow constraints),0,not run,not read
+lane_partition_detailed_route_4,lane_partition,detailed route and ECO from make (0 violations; 1 h 29 min at 4 threads),3.1 (OpenRCX; functional),not read,7.7 (scan enable free),0,0,not read
+sketch_partition_detailed_route_4,sketch_partition,detailed route and ECO from make beside the top's route (0 violations; 3 h 07 min at 8 threads; 32.2 GB),10.1 (OpenRCX; functional),not read,-4.9 (scan enable free),0,0,not read
+skew_partitioner_detailed_route_3,skew_partitioner,detailed route and ECO from make beside the sketch's route (0 violations; 2 h 40 min at 7 threads; 19.1 GB),-68.3 (OpenRCX; functional),not read,-16.1 (scan enable free),0,0,not read
