@@ -96,3 +96,8 @@ reason = "Read data and response status, written at the edge that changes the ac
 scheme = "static"
 from = ["u_lane*.offer_index[4]", "u_lane*.offer_index[5]", "u_lane*.out_hot_index[4]", "u_lane*.out_hot_index[5]"]
 reason = "Tied low inside the lane partition, whose Liberty gives these pins function 0 and no clock arc. With 16 hot-set entries only index bits 3 to 0 are used."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The AHB-Lite slave starts a transfer on htrans[1] alone (NONSEQ or SEQ against IDLE or BUSY); bit 0, which tells SEQ from NONSEQ, is not needed by a slave with single-cycle responses"
