@@ -11,36 +11,46 @@ partitions: the lane partition, placed four times, and the sketch partition
 with 24 `fakeregfile_64x64` macros. The specification is `doc/specification.rst`,
 and what the ports and registers show is `doc/interface.rst`.
 
-![Top level after placement](runs/skew_partitioner_placed.png)
+![Top level after detailed routing](runs/skew_partitioner_routed.png)
 
 ## Status
 
-The design is **not signed off**. Every database named below was rebuilt
-by `make` from committed files, starting from an empty build folder on a
-new machine (commits 78f4a34 to 69577d0; `runs/rebuild_and_top_tree.rst`).
+The design is **not signed off**. Every level was rebuilt by `make` from
+committed files on a new machine, from an empty build folder, at commits
+a56edbc to 8705325; records are `runs/rebuild_3_both_routes.rst` and
+`runs/sketch_macro_clock_drivers.rst`. All three levels are now routed to
+GDS with 0 detailed-route violations.
 
-- **Lane partition: signed off.** `signoff run signoff/lane_partition.toml`
-  reads SIGNOFF PASS, 26 checks, with figures equal to the earlier run (run
-  "lane_partition_final_2"; setup +6.6 ps, hold +7.7 ps).
-- **Sketch partition: routed, four checks open.** After the clock-leaf split,
-  the flow-only hold margin at the macros and the repair margins (commit
-  4963e66), detailed routing ended at 0 violations (2 h 43 min, eight
-  threads, 33 GB) and the ECO at +7.6 ps (OpenRCX). Its whole sign-off run
-  (run "sketch_partition_final_2") has setup met and leaves open, each
-  with a row in `signoff/pending`: hold -1.3 ps at FF on 2 scan inputs
-  (was -11.6 ps on 61 macro inputs, and -5.4 ps output setup), slew on 1
-  pin (was 176), clock slew 117 ps on 125 pins and port skew 69.6 ps
-  (leaves that carry the macro clock pins), and IR drop 1.45% against 1.0%.
-- **Top: globally routed, in detailed routing.** With long clock leaves
-  split and the search candidate's key and estimate registers capturing
-  100 ps late, the tree's repair ends at +0.17 ps and global route at
-  -2.86 ps in the flow's constraints (0 overflow, hold met; commit
-  d438500). Its detailed route could not run beside the sketch's (stopped
-  twice by the kernel for memory at 15.3 GB); started after it on seven
-  threads, it went 15,285, 3,415, 2,780, 323, 46, 20 and 18 violations over
-  its first seven passes in 2 h 30 min and was still running at the end of
-  the session, as the previous top route did at 15. The top has no GDS and no sign-off run yet, so flat timing,
-  `make layout-check` of the top and `make signoff` have not run either.
+- **Lane partition: signed off in its previous run** ("lane_partition_final_2":
+  SIGNOFF PASS, setup +6.6 ps, hold +7.7 ps). The rebuild repeated its ECO
+  figures exactly (setup 3.1 ps, hold 7.7 ps under OpenRCX); a new whole
+  sign-off run on it was still going when this was written.
+- **Sketch partition: routed; slew and hold now met.** With a copy of the
+  leaf buffer for the macro clock pins, a scan-input hold step and M5 straps
+  over the counter macros (commit 8705325), detailed route ended at 0
+  violations (3 h 07 min) and the ECO at setup +10.1 ps. Its new whole
+  sign-off run had passed slack (setup and hold), electrical and 13 other
+  checks when this was written, so the pending rows for its slew and hold
+  were removed; clocks, IR, DRC, gate simulation and mutants had not yet
+  reported. `make layout-check-sketch_partition`: utilization 59.1%, over
+  its 58% band (12,748 hold buffers at the tree).
+- **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
+  constraints), detailed route 0 violations (2 h 40 min, side by side with
+  the sketch's route, using a swap file). `signoff --only
+  slack,clocks,electrical` on it: setup -13.9 ps at SS on 15 endpoints
+  (hot-set table key gate enables), hold -11.8 ps at SS on one scan input
+  and -6.2 ps at FF on 53 lane input ports, 85 slew pins (580 ps), and in
+  shift mode the two reset inputs timed as data (-2.19 ns, -0.52 ns).
+  `make layout-check-skew_partitioner` passes every check (SLVT 8.1%,
+  channels 10.8 um, pin order, layers). Its whole sign-off run was still
+  going when this was written.
+- **Flat timing (`make flat-timing`) ran for the first time** and fails:
+  the accept loop meets setup by +213 ps and the bank loop by +26.8 ps at
+  SS, but the worst core path is -36.75 ps (top to lane 3), hold -13.7 ps
+  into lane 0's inputs, and core skew is 230.8 ps at SS (limit 100 ps),
+  lane to sketch 146.9 ps (limit 50 ps).
+- `make signoff` has not yet been run end to end in one session: the
+  routes alone take over five hours here.
 - CI (`.ci/run`) passed at commit 5c8950c in a fresh clone with an empty
   home folder in 45 minutes ("ci: 8 passed, 0 failed").
 
