@@ -66,9 +66,9 @@ below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off met (ECO +7.6 ps under OpenRCX); top -2.86 ps at global route (flow constraints) | "lane_partition_final_2", "sketch_partition_final_2", `runs/runs.csv` | met on both partitions |
-| Accept loop, flat | setup met in flat timing | inside the lane as above; flat timing script ready (`make flat-timing`), not yet run on routed levels | `scripts/flat_timing.py` | open |
-| Bank read-modify-write loop | one cycle | sketch met setup after its tree (macro view typical only: estimate) | "Sketch partition clock tree, second run" | open until routed |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off slack check passed (run of 2026-12-24); top -13.9 ps on 15 endpoints; flat -36.75 ps | "lane_partition_final_2", sign-off runs and `make flat-timing` of 2026-12-24 | met on both partitions, open at the top |
+| Accept loop, flat | setup met in flat timing | +213.0 ps worst (into u_lane1) at SS | `make flat-timing`, 2026-12-24 | met |
+| Bank read-modify-write loop | one cycle | +26.8 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, 2026-12-24 | met (estimate) |
 | Hold at SS and FF, 8 ps | met | lane +7.7 ps beyond the 8 ps uncertainty, every corner and mode; sketch -1.3 ps at FF on 2 scan inputs | "lane_partition_final_2", "sketch_partition_final_2" | met on the lane |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
@@ -77,14 +77,14 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | routed lane 8.6% (1,464 of 17,067 logic cells), routed sketch 13.6% (13,741 of 100,677) | `make layout-check-LEVEL` at commit 69577d0 | met on both partitions |
-| Utilization | lane 56%, sketch 52% | routed lane 65.9% of its 4,367 um2 core, outside the 55% to 62% band; routed sketch 57.9% of 32,473 um2, inside 51% to 58% | `make layout-check-LEVEL` at commit 69577d0 | met on the sketch, open on the lane |
+| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 8.1% | `make layout-check-LEVEL`, 2026-12-24 | met on every level |
+| Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `make layout-check-LEVEL`, 2026-12-24 | open on both |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
 | Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | routed partitions: signal wires on M2 to M6, supplies on M1 to M6, every net routed; top in detailed routing | `make layout-check-LEVEL` | met on both partitions |
-| Core skew across the hierarchy | 100 ps | top estimate: partitions' registers within 24 ps of the top's; the sketch's own registers and macro pins spread over 160 ps at global route, its macro pins 54 ps behind its register mean | "Top level clock tree and first global route", "Sketch partition clock tree, second run" | open |
-| Lane-to-sketch skew | 50 ps | within 24 ps by the same estimate | same | open until measured flat |
+| Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, 2026-12-24 | met |
+| Core skew across the hierarchy | 100 ps | 230.8 ps at SS, 144.8 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
+| Lane-to-sketch skew | 50 ps | worst pair 146.9 ps at SS, 106.4 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final_2", "sketch_partition_final_2" | open |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
