@@ -21,10 +21,10 @@ a56edbc to 8705325; records are `runs/rebuild_3_both_routes.rst` and
 `runs/sketch_macro_clock_drivers.rst`. All three levels are now routed to
 GDS with 0 detailed-route violations.
 
-- **Lane partition: signed off in its previous run** ("lane_partition_final_2":
-  SIGNOFF PASS, setup +6.6 ps, hold +7.7 ps). The rebuild repeated its ECO
-  figures exactly (setup 3.1 ps, hold 7.7 ps under OpenRCX); a new whole
-  sign-off run on it was still going when this was written.
+- **Lane partition: signed off.** Rebuilt by `make`, its whole sign-off run
+  of 2026-12-24 reads SIGNOFF PASS, 27 checks, with the same figures as
+  run "lane_partition_final_2" (setup +6.6 ps, hold +7.7 ps, cell area
+  2,859.4 um2).
 - **Sketch partition: routed; slew and hold now met.** With a copy of the
   leaf buffer for the macro clock pins, a scan-input hold step and M5 straps
   over the counter macros (commit 8705325), detailed route ended at 0
