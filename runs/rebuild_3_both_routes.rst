@@ -70,3 +70,51 @@ The threshold voltage swaps that would mend setup take hold below its
 floor on the same paths, so the ECO kept none. The top's setup, hold and
 slew misses after detailed route are open; their paths have not yet been
 read.
+
+Sign-off runs on the routed levels (2026-12-24)
+-----------------------------------------------
+
+Lane, ``signoff run signoff/lane_partition.toml -j 3`` (whole)::
+
+  SIGNOFF PASS lane_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  figures: ... cell_area_um2=2859.4 ... setup_slack_ns=0.006552 hold_slack_ns=0.007683 ...
+
+Sketch, ``signoff run signoff/sketch_partition.toml -j 4`` (whole; results
+as they stood when this was written)::
+
+  fail pending/*: nothing fails under the pending row sketch_partition:electrical: remove the row
+  fail pending/*: nothing fails under the pending row sketch_partition:slack: remove the row
+  fail port_skew/func/SS/core_clk: 0.064659 ns (at most 0.0588), gen_row[0].gen_bank[0].queue_slot[3]$_DFF_P_/CLK at 0.5179, mean 0.4532; 3 of 597 port registers over
+  fail slew/func/TT: 133.69 ps (at most 60), gen_row[0].gen_bank[7].u_bank.gen_return[1].held_count[2]$_DFFE_PP_/CLK; 20 of 12218 pins over
+
+The slew pin and the scan-input holds of run ``sketch_partition_final_2``
+are gone, and their pending rows were removed. Clock slew fell from 125
+pins to 20 and port skew from 5 registers to 3.
+
+Top, ``signoff run signoff/skew_partitioner.toml -j 2 --only
+slack,clocks,electrical`` and the whole run ``-j 5``::
+
+  fail setup/func/SS: -0.01391 ns (at least 0), u_hot_set_table.u_minimum_tree.least_index[0]$_DFF_P_/QN to u_hot_set_table.g_key[13].u_key_gate.u_cell/ENA; 15 of 10266 endpoints miss
+  fail hold/func/SS: -0.011775 ns (at least 0), u_hot_set_table.select_estimate[45]$_DFF_P_/QN to u_hot_set_table.search_candidate_key[27]$_DFF_P_/SI; 1 of 10184 endpoints miss
+  fail hold/func/FF: -0.006228 ns (at least 0), u_input_stage0.g_chunk[0].main_register[60]$_DFF_P_/QN to u_lane0/in_row_id[28]; 53 of 10184 endpoints miss
+  fail setup/shift/SS: -2.1873 ns (at least 0), fabric_rst_n to u_register_bank.u_fabric_reset_sync.stage1$_DFF_P_/D; 1 of 10265 endpoints miss
+  fail output_setup/shift/SS: -0.51666 ns (at least 0), core_rst_n to in0_ready; 4 of 493 endpoints miss
+  fail slew/func/SS: 85 pins over; worst _30679_/A2 0.5803 ns (at most 0.32)
+  fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0]
+  fail drop/VSS: 19.576 % (at most 2), 137 mV at delaybuf_88_core_clk (203.904, 161.46)
+
+``ahb_htrans[0]`` is now listed under ``[[allow]]`` (the slave reads only
+bit 1); that change has not been through a sign-off run yet.
+``make layout-check-skew_partitioner`` passed every check;
+``make layout-check`` of the partitions failed only utilization (lane
+65.9%, sketch 59.1%).
+
+Flat timing, ``make flat-timing`` (``build/flat_timing/report.txt``)::
+
+  worst setup core_clk: -36.75 ps      (slow corner)
+  worst hold core_clk: -13.73 ps       (slow corner)
+  accept loop into u_lane1: slack 212.98 ps
+  bank loop from read data: slack 26.84 ps
+  core skew: 230.8 ps (limit 100)      (slow corner; 144.8 ps at the fast one)
+  flat_timing: miss fast: lane to sketch skew 106.4 ps over 50 ps
+  unannotated drivers: 3200
