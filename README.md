@@ -32,8 +32,9 @@ GDS with 0 detailed-route violations.
   sign-off run had passed slack (setup and hold), electrical and 13 other
   checks when this was written, so the pending rows for its slew and hold
   were removed. Clocks stay open with fewer misses (clock slew on 20 pins,
-  was 125; port skew on 3 registers, was 5); IR, DRC, gate simulation and
-  mutants had not yet reported. `make layout-check-sketch_partition`: utilization 59.1%, over
+  was 125; port skew on 3 registers, was 5). IR now passes (0.76% VDD,
+  0.93% VSS, was 1.45%) with the M5 straps over the macros; DRC, gate
+  simulation and mutants had not yet reported. `make layout-check-sketch_partition`: utilization 59.1%, over
   its 58% band (12,748 hold buffers at the tree).
 - **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
   constraints), detailed route 0 violations (2 h 40 min, side by side with
