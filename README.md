@@ -87,7 +87,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, 2026-12-24 | met |
 | Core skew across the hierarchy | 100 ps | 230.8 ps at SS, 144.8 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
 | Lane-to-sketch skew | 50 ps | worst pair 146.9 ps at SS, 106.4 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane passed its 1.0%; sketch 1.45% VDD and 1.35% VSS at the counter macros (sign-off with ideal supplies on its M6 pins); top not run | "lane_partition_final_2", "sketch_partition_final_2" | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top VSS 19.6% in the north strip, VDD within 2.0% | sign-off runs of 2026-12-24 | met on both partitions, open at the top |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
