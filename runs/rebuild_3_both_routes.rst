@@ -118,3 +118,15 @@ Flat timing, ``make flat-timing`` (``build/flat_timing/report.txt``)::
   core skew: 230.8 ps (limit 100)      (slow corner; 144.8 ps at the fast one)
   flat_timing: miss fast: lane to sketch skew 106.4 ps over 50 ps
   unannotated drivers: 3200
+
+The sketch's whole run ended::
+
+  FAIL  record       16 of 17 items passed
+        fail cell_area_um2: 13425, recorded as 13065 (within 261)
+  SIGNOFF FAIL sketch_partition (not signed off): 23 passed; failed: ir, slack, electrical, record; open: clocks
+
+ir, slack and electrical failed only because their pending rows no longer
+had a miss under them (IR 0.76% on VDD and 0.93% on VSS); the rows were
+removed after this run, and the run was not repeated. The record in
+``runs/signoff.csv`` was not rewritten: it still holds run
+``sketch_partition_final_2``.

@@ -33,8 +33,12 @@ GDS with 0 detailed-route violations.
   checks when this was written, so the pending rows for its slew and hold
   were removed. Clocks stay open with fewer misses (clock slew on 20 pins,
   was 125; port skew on 3 registers, was 5). IR now passes (0.76% VDD,
-  0.93% VSS, was 1.45%) with the M5 straps over the macros; DRC, gate
-  simulation and mutants had not yet reported. `make layout-check-sketch_partition`: utilization 59.1%, over
+  0.93% VSS, was 1.45%) with the M5 straps over the macros. The whole run
+  of 2026-12-24 reads SIGNOFF FAIL with 23 passed: ir, slack and
+  electrical failed only on their pending rows, which nothing failed under
+  any more (removed since), record failed on cell area 13,425 um2 against
+  the recorded 13,065 (the extra hold buffers), and clocks stayed open.
+  DRC, LVS, gate simulation (24 of 24) and mutants passed. `make layout-check-sketch_partition`: utilization 59.1%, over
   its 58% band (12,748 hold buffers at the tree).
 - **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
   constraints), detailed route 0 violations (2 h 40 min, side by side with
