@@ -38,7 +38,8 @@ GDS with 0 detailed-route violations.
   electrical failed only on their pending rows, which nothing failed under
   any more (removed since), record failed on cell area 13,425 um2 against
   the recorded 13,065 (the extra hold buffers), and clocks stayed open.
-  DRC, LVS, gate simulation (24 of 24) and mutants passed. `make layout-check-sketch_partition`: utilization 59.1%, over
+  DRC, LVS, gate simulation (24 of 24) and mutants passed; setup +10.4 ps,
+  hold +1.7 ps. `make layout-check-sketch_partition`: utilization 59.1%, over
   its 58% band (12,748 hold buffers at the tree).
 - **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
   constraints), detailed route 0 violations (2 h 40 min, side by side with
