@@ -21,7 +21,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 NUM_CORES := 4
 NUM_CORES_sketch_partition := 8
 NUM_CORES_lane_partition := 4
-NUM_CORES_skew_partitioner := 4
+NUM_CORES_skew_partitioner := 8
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
@@ -129,7 +129,7 @@ CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
 	flow/backend/post_cts_sketch.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
-	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl $(foreach block,$(PARTITIONS),build/$(block)/grt_views.hash)
+	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl $(foreach block,$(PARTITIONS),build/$(block)/views.hash)
 define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
@@ -204,9 +204,8 @@ final-$(1): build/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-# The top's tree and routing read the globally routed partitions' views, and
-# its GDS the routed partitions'
-build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/grt_views/$(block).lef)
+# The top's tree, routing and GDS read the routed partitions' views
+build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
 build/$(TOP)/final.odb: $(foreach block,$(PARTITIONS),build/$(block)/final.odb)
 
 # Targets of the routed levels that sign-off does not measure

@@ -55,9 +55,17 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 # Core reset, asserted asynchronously; in test mode it drives reset directly
 set_max_delay 3000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+# In test mode the reset also reaches the tuple ready outputs through logic
+# alone. Such a path gets the input's 3000 ps and the output's 3000 ps of
+# shift budget, as a path from a timed input to an output would.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_outputs
 
 # Crossings between the AHB-Lite slave and the core, bounded as in func
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The fabric reset enters the core's reset synchronizer. In func its 750 ps
+# input delay leaves 426 ps of the 1176 ps bound to the path; here the same
+# 426 ps count from the shift input delay of 3000 ps.
+set_max_delay 3426 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

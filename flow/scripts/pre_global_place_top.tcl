@@ -162,3 +162,65 @@ foreach item $broadcasts {
 }
 global_connect
 puts "Broadcast buffers: $count nets split over [llength $lanes] lanes"
+
+# Buffer the partitions' constant outputs
+# A lane drives the unused top bits of its hot-set indices as constants, and
+# its timing view gives those pins a function and no arc. The resizer then
+# sees no driver to repair, and the net to the hot-set table crossed the die
+# unbuffered (580 ps of slew at SS on the first routed top). A buffer on the
+# net, which global placement puts among its loads, gives the net a driver
+# with an arc, which the placement and global-route repairs then size and
+# buffer like any other.
+set constant_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set constant_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 962 "No timing pin for $pin_name"
+    }
+    set port [sta::Pin_liberty_port $pin]
+    if {$port eq "NULL" || $port eq ""} {
+      utl::error FLW 963 "No timing view for $pin_name"
+    }
+    set function [$port function]
+    if {$function ne "0" && $function ne "1"} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      utl::error FLW 964 "Constant partition output $pin_name drives a port"
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set name constant_buffer_$constant_count
+    set buffer [odb::dbInst_create $block $constant_master $name]
+    set output [odb::dbNet_create $block constant_$constant_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    incr constant_count
+  }
+}
+global_connect
+puts "Constant partition outputs buffered: $constant_count"

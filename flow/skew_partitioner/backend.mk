@@ -3,18 +3,28 @@
 include flow/skew_partitioner/config.mk
 include flow/backend.mk
 
-# Partition views of the globally routed blocks
-export ADDITIONAL_LIBS = build/lane_partition/grt_views/lane_partition_slow.lib build/sketch_partition/grt_views/sketch_partition_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) build/lane_partition/grt_views/lane_partition_slow.lib build/sketch_partition/grt_views/sketch_partition_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) build/lane_partition/grt_views/lane_partition_fast.lib build/sketch_partition/grt_views/sketch_partition_fast.lib
+# Partition views of the routed blocks
+# With the globally routed blocks' views the top's tree was balanced to clock
+# latencies 7 to 15 ps longer than the routed blocks have, and 53 lane input
+# ports missed hold at FF by up to 6.2 ps on the first routed top. The tree
+# and all repairs therefore wait for the routed blocks' views.
+export ADDITIONAL_LIBS = build/lane_partition/views/lane_partition_slow.lib build/sketch_partition/views/sketch_partition_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) build/lane_partition/views/lane_partition_slow.lib build/sketch_partition/views/sketch_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) build/lane_partition/views/lane_partition_fast.lib build/sketch_partition/views/sketch_partition_fast.lib
 export ADDITIONAL_GDS = build/lane_partition/final.gds build/sketch_partition/final.gds
 
 # Partition clock feeds
 export PRE_CTS_TCL = flow/backend/pre_cts_top.tcl
 export POST_CTS_TCL = flow/backend/post_cts_top.tcl
-export PARTITION_LATENCY = build/%LEVEL%/grt_views/%LEVEL%_slow_latency.txt
+export PARTITION_LATENCY = build/%LEVEL%/views/%LEVEL%_slow_latency.txt
 # Useful skew for the lookup from the lanes and the search key (post_cts_top.tcl)
 export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.search_candidate_key* 100 \
 	u_hot_set_table.search_candidate_estimate* 100
 # Long clock leaves are split (split_clock_leaves.tcl)
 export CLOCK_LEAF_SPAN_UM = 40
+
+# Timing margins
+# Flat timing read hold 4 to 8 ps worse than the top's own run on its views,
+# and setup at sign-off 14 ps worse than the flow's at global route.
+export HOLD_SLACK_MARGIN = 18
+export SETUP_SLACK_MARGIN = 15

@@ -42,7 +42,12 @@ export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan_top.tcl
 export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
+# A row that starts 0.54 um above a partition (or ends 0.54 um below one) has
+# its outer rail inside the partitions' power-grid halo, where pdngen drops
+# the M2 to M5 vias: that rail reached the mesh only at the die edges, and on
+# the first routed top read a static drop of 19.6% on VSS under the core
+# clock's root buffer. At 0.81 um the first rail clears the halo.
+export MACRO_ROWS_HALO_Y = 0.81
 export PDN_TCL = flow/scripts/pdn_top.tcl
 export POST_PDN_TCL = flow/scripts/check_power.tcl
 export MAX_ROUTING_LAYER = M7
@@ -57,5 +62,10 @@ export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
 # Channel blockages and the lanes' broadcast buffers before global placement,
 # blockages removed before detailed placement
 export PLACE_DENSITY = 0.60
+# Repair margins: nets from the south strip to the north strip cross the
+# partitions on M7 alone, and routed they read up to 30 ps of slew more than
+# the global-route estimate on the first routed top (85 pins over 320 ps).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/pre_global_place_top.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/pre_detail_place_top.tcl
