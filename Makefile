@@ -307,17 +307,30 @@ build/$(TOP)/synth.odb: $(foreach block,$(PARTITIONS),build/$(block)/$(block).le
 CI_OUT := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci
+.PHONY: ci ci-function ci-sketch ci-lane ci-top
+# The function checks and the two partitions' placements run side by side;
+# the top's synthesis waits for both partitions' abstracts.
 ci:
+	$(MAKE) -j3 ci-function ci-sketch ci-lane
+	$(MAKE) ci-top
+	@echo "ci: 8 passed, 0 failed"
+
+ci-function:
 	@echo "ci: function checks of the top level"
 	signoff run signoff/skew_partitioner.toml -j 4 --only $(CI_CHECKS) --out $(CI_OUT)/function
 	$(MAKE) xcheck
+
+ci-sketch:
 	@echo "ci: sketch partition through placement"
 	$(MAKE) place-sketch_partition check-sketch_partition
 	signoff run signoff/sketch_partition.toml -j 4 --early build/sketch_partition/place.odb --out $(CI_OUT)/early_sketch
-	@echo "ci: lane partition and top constraints"
+
+ci-lane:
+	@echo "ci: lane partition through placement"
 	$(MAKE) place-lane_partition
 	signoff run signoff/lane_partition.toml -j 4 --early build/lane_partition/place.odb --out $(CI_OUT)/early_lane
+
+ci-top:
+	@echo "ci: top constraints"
 	$(MAKE) synth-skew_partitioner
 	signoff run signoff/skew_partitioner.toml -j 4 -D views=. --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
-	@echo "ci: 8 passed, 0 failed"
