@@ -440,4 +440,60 @@ if {[dict exists $mesh_layers $level]} {
 report supply_layers [expr {$supply_nets > 0 && [llength $used] && ![llength $out_of_range] && ![llength $without_mesh]}] \
   "$detail, outside: [llength $out_of_range][examples $out_of_range]"
 
+# Vias along the supply rails
+# Each M2 rail of a supply must reach the grid above it at least every
+# RAIL_VIA_SPAN_UM. A rail whose vias pdngen dropped (inside a block's grid
+# halo, for example) is fed only from its far ends, which static IR analysis
+# shows only under load and only where a strong cell sits on the rail.
+set rail_span_limit [expr {round(20 * $micron)}]
+set rails {}
+set rail_vias {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          lassign [$shape getViaXY] x y
+          dict lappend rail_vias "[$net getName] $y" $x
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2" && [$shape getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$net getName] [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set sparse {}
+set longest 0
+foreach rail $rails {
+  lassign $rail name x0 x1 y0 y1
+  set xs [list $x0 $x1]
+  for {set y $y0} {$y <= $y1} {incr y} {
+    if {[dict exists $rail_vias "$name $y"]} {
+      foreach x [dict get $rail_vias "$name $y"] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+  }
+  set xs [lsort -integer $xs]
+  set span 0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set span [expr {max($span, [lindex $xs $i] - [lindex $xs [expr {$i - 1}]])}]
+  }
+  set longest [expr {max($longest, $span)}]
+  if {$span > $rail_span_limit} {
+    lappend sparse "$name at y [format %.3f [expr {($y0 + $y1) / 2.0 / $micron}]] um, [format %.1f [expr {$span / double($micron)}]] um"
+  }
+}
+report rail_vias [expr {[llength $rails] > 0 && ![llength $sparse]}] \
+  "[llength $rails] M2 rails, longest span without a via [format %.1f [expr {$longest / double($micron)}]] um (limit 20 um), over it: [llength $sparse][examples $sparse]"
+
 finish $level

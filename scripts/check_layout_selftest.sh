@@ -53,6 +53,8 @@ expect top_channels_as_built skew_partitioner "$top" PASS channels
 expect top_pins_as_built skew_partitioner "$top" PASS pin_order
 expect top_order_as_built skew_partitioner "$top" PASS tuple_order
 expect top_mesh_as_built skew_partitioner "$top" PASS supply_layers
+expect lane_rails_as_built lane_partition "$lane" PASS rail_vias
+expect top_rails_as_built skew_partitioner "$top" PASS rail_vias
 
 # Wires are judged on a detailed-routed database only
 expect lane_global_route lane_partition "$lane_routed" FAIL signal_wires
@@ -99,6 +101,12 @@ make_case supply_strap "$lane" layout_supply_strap.tcl CASE_NET=VDD CASE_LAYER=M
   && expect supply_strap lane_partition "$work/supply_strap.odb" FAIL supply_layers
 make_case mesh_missing "$top" layout_mesh_missing.tcl CASE_NET=VSS CASE_LAYER=M9 \
   && expect mesh_missing skew_partitioner "$work/mesh_missing.odb" FAIL supply_layers
+
+# A rail without its vias, in a lane and at the top
+make_case rail_vias "$lane" layout_rail_vias.tcl CASE_NET=VSS \
+  && expect rail_vias lane_partition "$work/rail_vias.odb" FAIL rail_vias
+make_case top_rail_vias "$top" layout_rail_vias.tcl CASE_NET=VDD \
+  && expect top_rail_vias skew_partitioner "$work/top_rail_vias.odb" FAIL rail_vias
 
 echo "check_layout_selftest: $cases cases, $failed unexpected"
 [ $failed -eq 0 ]
