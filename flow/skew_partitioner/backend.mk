@@ -24,7 +24,11 @@ export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.s
 export CLOCK_LEAF_SPAN_UM = 40
 
 # Timing margins
-# Flat timing read hold 4 to 8 ps worse than the top's own run on its views,
-# and setup at sign-off 14 ps worse than the flow's at global route.
-export HOLD_SLACK_MARGIN = 18
+# Setup at sign-off read 14 ps worse than the flow's at global route on the
+# first routed top. Flat timing reads hold 4 to 8 ps worse than the top's
+# own run on its views, but a hold margin of 18 ps gave 9,340 hold buffers
+# at the tree (5,345 in the south strip, against 2,264 in all at 10 ps), and
+# global routing then overflowed and took back the clock nets' non-default
+# rules: the margin stays at 10 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
