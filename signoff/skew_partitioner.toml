@@ -54,7 +54,7 @@ reason = "Asserted asynchronously and released through the two-stage reset synch
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
-reason = "Test mode bypasses u_core_reset_sync, so that the pin drives the core reset and the core-in-reset flag directly in scan capture. The SDC bounds its paths to 3 ns in this mode."
+reason = "Test mode bypasses u_core_reset_sync, so that the pin drives the core reset and the core-in-reset flag directly in scan capture. The SDC bounds its paths to 3 ns in this mode, and to 6 ns (3 ns of its own and the 3 ns output budget) where it reaches a tuple output through logic."
 
 [[crossing]]
 scheme = "synchronizer"
