@@ -24,11 +24,11 @@ export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.s
 export CLOCK_LEAF_SPAN_UM = 40
 
 # Timing margins
-# Setup at sign-off read 14 ps worse than the flow's at global route on the
-# first routed top. Flat timing reads hold 4 to 8 ps worse than the top's
-# own run on its views, but a hold margin of 18 ps gave 9,340 hold buffers
-# at the tree (5,345 in the south strip, against 2,264 in all at 10 ps), and
-# global routing then overflowed and took back the clock nets' non-default
-# rules: the margin stays at 10 ps.
+# A hold margin of 18 ps (flat timing reads hold 4 to 8 ps worse than the
+# top's own run) gave 9,340 hold buffers at the tree, against about 6,200 at
+# 10 ps. With that, a setup margin of 15 ps and slew and capacitance margins
+# of 20% at placement, global routing did not converge in an hour (it took
+# back the clock nets' non-default rules one by one, with overflow over the
+# sketch and in the north strip; runs/top_rebuild_4.rst). The margins stay
+# as in the first routed top.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 15

@@ -62,10 +62,5 @@ export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
 # Channel blockages and the lanes' broadcast buffers before global placement,
 # blockages removed before detailed placement
 export PLACE_DENSITY = 0.60
-# Repair margins: nets from the south strip to the north strip cross the
-# partitions on M7 alone, and routed they read up to 30 ps of slew more than
-# the global-route estimate on the first routed top (85 pins over 320 ps).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/pre_global_place_top.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/pre_detail_place_top.tcl
