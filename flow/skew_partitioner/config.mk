@@ -44,10 +44,13 @@ export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
 # A row that starts 0.54 um above a partition (or ends 0.54 um below one) has
 # its outer rail inside the partitions' power-grid halo, where pdngen drops
-# the M2 to M5 vias: that rail reached the mesh only at the die edges, and on
+# the M2 to M5 vias: that rail reaches the mesh only at the die edges, and on
 # the first routed top read a static drop of 19.6% on VSS under the core
-# clock's root buffer. At 0.81 um the first rail clears the halo.
-export MACRO_ROWS_HALO_Y = 0.81
+# clock's root buffer. At 0.81 um the first rail clears the halo (make
+# layout-check, rail_vias), but with it the top's global route twice failed
+# to converge within an hour (runs/top_rebuild_4.rst), so the halo stays at
+# 0.54 um and the drop stays open.
+export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/scripts/pdn_top.tcl
 export POST_PDN_TCL = flow/scripts/check_power.tcl
 export MAX_ROUTING_LAYER = M7
