@@ -1,0 +1,100 @@
+Top rebuild for the static drop, the shift resets and the routed views
+=======================================================================
+
+Commits 31c7142 to the one that adds this record. The partitions were not
+rebuilt: their routed databases and views are those of
+``runs/rebuild_3_both_routes.rst``. Excerpts only; each figure names its log
+or run.
+
+Causes found on the first routed top
+------------------------------------
+
+Static drop on VSS (19.6%). The voltage file of the whole sign-off run of
+2026-12-24 (``ir/VSS.voltage.csv``) puts every node over 2% on three rows:
+y = 161.46 um (the north strip's lowest rail, 137 mV under the core clock's
+root buffer), 71.82 um (the channel's highest rail under the sketch, 63 mV)
+and 7.02 um (the south strip's highest rail under the lanes). A probe of the
+database showed why: the M5 VSS straps of the north strip begin at
+y = 161.977 um, so the VSS rail 0.54 um above the sketch had no via to M5 at
+all and reached the mesh only at the die's side strips, 383 um apart. The
+rows stood at the row halo (0.54 um) from the partitions, which is also the
+partitions' power-grid halo, and pdngen drops vias inside it. With
+``MACRO_ROWS_HALO_Y = 0.81`` the first rail clears the halo. The new
+``rail_vias`` item of ``make layout-check`` measures the longest span of each
+M2 supply rail without a via::
+
+  old top (final.odb of 2026-12-24):
+  rail_vias      FAIL  1820 M2 rails, longest span without a via 383.4 um (limit 20 um), over it: 3 (VSS at y 161.460 um, 383.4 um, VSS at y 71.820 um, 383.4 um, VSS at y 7.020 um, 91.8 um)
+  new floorplan:
+  rail_vias      PASS  1830 M2 rails, longest span without a via 5.4 um (limit 20 um), over it: 0
+  routed lane and sketch (final.odb of 2026-12-24): PASS, longest 5.4 and 5.5 um
+
+Shift mode resets. The shift constraints applied the functional crossing
+bound (1,176 ps from fabric_clk to core_clk) to fabric_rst_n, whose shift
+input delay is 3,000 ps, and bounded core_rst_n to 3,000 ps also into the
+tuple ready outputs, which carry a 3,000 ps output delay. The new bounds
+(3,426 ps from fabric_rst_n to core_clk, 6,000 ps from core_rst_n to the core
+outputs) are explained in ``constraints/skew_partitioner/shift.sdc``.
+``signoff run --only slack`` on the old top's database with them (build
+folder ``signoff_top_shiftfix``): no shift-mode setup miss remains; the hold
+misses are those of func (below).
+
+Hold at the lane inputs. The top's tree and repairs used the globally routed
+partitions' views, whose clock latencies exceed the routed blocks' by 12 ps
+(lane, slow), 7 ps (lane, fast), 15 ps (sketch, slow) and 10 ps (sketch,
+fast) (``*_latency.txt`` of ``grt_views`` and ``views``). The top therefore
+reads the routed views now, and waits for the routed partitions.
+
+Slew (85 pins). The worst pins (580 ps) are on nets driven by the lanes'
+constant outputs (``offer_index[5:4]`` and ``out_hot_index[5:4]`` have a
+function of 0 and no arc in the lane's view), which the resizer does not
+repair. The rest read 330 to 350 ps on long nets from the south strip to the
+north strip and on one gated clock net of the hot-set table.
+
+Trials
+------
+
+Run 1 (commit 31c7142 with ``HOLD_SLACK_MARGIN = 18``, ``SETUP_SLACK_MARGIN
+= 15``, ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20 at placement, and a buffer
+inserted on each constant partition output before global placement): the
+buffers were removed again by the placer's buffer removal (``3_3_place_gp.log``:
+``Removed 2029 buffers`` right after the hook). The tree's repair left 9,340
+hold buffers (5,345 in the south strip). Global route ran its extra
+iterations and took back clock nets' non-default rules one by one; it was
+stopped.
+
+Run 2 (``HOLD_SLACK_MARGIN = 10``, the rest as run 1): 6,216 hold buffers
+and 266 scan-input hold buffers after the tree; under the flow's constraints
+only 2 endpoints stayed under 10 ps of hold (scan enable to two SE pins,
+-15.1 ps). Global route again did not converge: after 58 minutes it had
+taken back 13 non-default rules. A probe global route on the same database
+with the rules removed and one extra iteration reported 2,937 gcells of
+overflow: 1,862 horizontal over the lanes (capacity 0; a dozen nets from
+buffers in the channels between the lanes to the lanes' west-edge pins),
+930 vertical over the sketch and 95 horizontal in the north strip. It was
+stopped.
+
+Run 3 (commit 1ee83c1: the margins of the first routed top, the row halo of
+0.81 um and the routed views): 9 clock leaves split, 32 scan-input hold
+buffers, setup -11.9 ps after the tree's repair (flow constraints). Global
+route again ran round after round of extra iterations and had taken back 6
+non-default rules after 50 minutes; it was stopped. The runs that did not
+converge share only the row halo of 0.81 um and the routed views; the halo
+moves the rows next to the partitions, the broadcast buffers' rows and the
+clock leaves (12, 9 and 7 leaves split in runs 2, 3 and 4), and the probe's
+overflow over the sketch sat on the broadcast nets of lanes 2 and 3. The
+cause was not isolated further.
+
+Run 4 (run 3 with the row halo back at 0.54 um, as committed in 3184e61),
+made in a second checkout of commit 1ee83c1 with only that value changed,
+whose build folder held hard links to the partitions' routed results, so
+that runs 3 and 4 could go side by side. Commit 3184e61 differs from that
+checkout only in the comment above the value. Tree
+(``4_1_cts.log``): 7 clock leaves split, ``Inserted 2234 hold buffers``, no
+scan-input hold buffer needed. Global route (``5_1_grt.log``)::
+
+  Total          3401535        663648           19.51%             0 /  0 /  0
+  setup repair final: worst -4.435 ps (17 endpoints, scan enable SE pins, flow constraints)
+  hold repair final:  worst 10.016 ps
+
+Detailed route started at 19:28 on eight threads.
