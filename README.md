@@ -58,8 +58,10 @@ GDS with 0 detailed-route violations.
   lane to sketch 146.9 ps (limit 50 ps).
 - `make signoff` has not yet been run end to end in one session: the
   routes alone take over five hours here.
-- CI (`.ci/run`) passed at commit 5c8950c in a fresh clone with an empty
-  home folder in 45 minutes ("ci: 8 passed, 0 failed").
+- CI (`.ci/run`) passed at commit 3a46479 in a fresh clone with an empty
+  home folder in 29 minutes ("ci: 8 passed, 0 failed"), with the function
+  checks and both partitions' placements side by side and the top's
+  rebuild running beside it (45 minutes before, sequential).
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
@@ -140,7 +142,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 45 minutes on 15 cores from an empty build folder in a fresh clone at commit 5c8950c, beside the sketch's detailed route): bench checks, the sketch partition through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 29 minutes on 15 cores from an empty build folder in a fresh clone at commit 3a46479, beside the top's rebuild): bench checks, both partitions through placement with the sketch's floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
