@@ -98,3 +98,24 @@ scan-input hold buffer needed. Global route (``5_1_grt.log``)::
   hold repair final:  worst 10.016 ps
 
 Detailed route started at 19:28 on eight threads.
+
+Sketch partition, whole sign-off with record
+--------------------------------------------
+
+``signoff run signoff/sketch_partition.toml -j 4 --record`` on the routed
+sketch of ``runs/rebuild_3_both_routes.rst`` (commit 1ee83c1 checked out,
+41 minutes beside the top's detailed route)::
+
+  OPEN  clocks       7 of 10 items passed, 1562 s
+        fail port_skew/func/SS/core_clk: 0.064659 ns (at most 0.0588), gen_row[0].gen_bank[0].queue_slot[3]$_DFF_P_/CLK at 0.5179, mean 0.4532; 3 of 597 port registers over
+        fail slew/func/TT: 133.69 ps (at most 60), gen_row[0].gen_bank[7].u_bank.gen_return[1].held_count[2]$_DFFE_PP_/CLK; 20 of 12218 pins over
+  PASS  gatesim      24 of 24 items passed, 2067 s
+  PASS  drc          3 of 3 items passed, 2299 s
+  PASS  mutants      2 of 2 items passed, 2446 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=13425 ... setup_slack_ns=0.010439 hold_slack_ns=0.001734
+  SIGNOFF OPEN sketch_partition (not signed off): 26 passed; open: clocks
+
+Every other check passed (slack, electrical, IR, LVS, equivalence,
+crossings, coverage and the rest); the clock misses are the pending row
+``sketch_partition:clocks``.

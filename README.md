@@ -25,22 +25,15 @@ GDS with 0 detailed-route violations.
   of 2026-12-24 reads SIGNOFF PASS, 27 checks, with the same figures as
   run "lane_partition_final_2" (setup +6.6 ps, hold +7.7 ps, cell area
   2,859.4 um2).
-- **Sketch partition: routed; slew and hold now met.** With a copy of the
-  leaf buffer for the macro clock pins, a scan-input hold step and M5 straps
-  over the counter macros (commit 8705325), detailed route ended at 0
-  violations (3 h 07 min) and the ECO at setup +10.1 ps. Its new whole
-  sign-off run had passed slack (setup and hold), electrical and 13 other
-  checks when this was written, so the pending rows for its slew and hold
-  were removed. Clocks stay open with fewer misses (clock slew on 20 pins,
-  was 125; port skew on 3 registers, was 5). IR now passes (0.76% VDD,
-  0.93% VSS, was 1.45%) with the M5 straps over the macros. The whole run
-  of 2026-12-24 reads SIGNOFF FAIL with 23 passed: ir, slack and
-  electrical failed only on their pending rows, which nothing failed under
-  any more (removed since), record failed on cell area 13,425 um2 against
-  the recorded 13,065 (the extra hold buffers), and clocks stayed open.
-  DRC, LVS, gate simulation (24 of 24) and mutants passed; setup +10.4 ps,
-  hold +1.7 ps. `make layout-check-sketch_partition`: utilization 59.1%, over
-  its 58% band (12,748 hold buffers at the tree).
+- **Sketch partition: routed; everything but two clock items met.** Its
+  whole sign-off run with `--record` (2026-12-24, `runs/top_rebuild_4.rst`)
+  reads SIGNOFF OPEN with 26 checks passed and only clocks open: clock slew
+  133.7 ps at TT on 20 of 12,218 register clock pins (limit 60 ps) and port
+  register skew 64.7 ps against 58.8 ps on 3 of 597 port registers. Setup
+  +10.4 ps, hold +1.7 ps, IR 0.76% VDD and 0.93% VSS, DRC, LVS, gate
+  simulation (24 of 24) and mutants pass; its figures are now those in
+  `runs/signoff.csv` (cell area 13,425 um2). `make
+  layout-check-sketch_partition`: utilization 59.1%, over its 58% band.
 - **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
   constraints), detailed route 0 violations (2 h 40 min, side by side with
   the sketch's route, using a swap file). `signoff --only
