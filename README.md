@@ -18,8 +18,8 @@ and what the ports and registers show is `doc/interface.rst`.
 The design is **not signed off**. Every level was rebuilt by `make` from
 committed files on a new machine, from an empty build folder, at commits
 a56edbc to 8705325; records are `runs/rebuild_3_both_routes.rst` and
-`runs/sketch_macro_clock_drivers.rst`. All three levels are now routed to
-GDS with 0 detailed-route violations.
+`runs/sketch_macro_clock_drivers.rst`. The top was rebuilt again from
+commit 31c7142 on (`runs/top_rebuild_4.rst`).
 
 - **Lane partition: signed off.** Rebuilt by `make`, its whole sign-off run
   of 2026-12-24 reads SIGNOFF PASS, 27 checks, with the same figures as
@@ -34,16 +34,23 @@ GDS with 0 detailed-route violations.
   simulation (24 of 24) and mutants pass; its figures are now those in
   `runs/signoff.csv` (cell area 13,425 um2). `make
   layout-check-sketch_partition`: utilization 59.1%, over its 58% band.
-- **Top: first routed GDS, timing open.** Global route at +0.21 ps (flow
-  constraints), detailed route 0 violations (2 h 40 min, side by side with
-  the sketch's route, using a swap file). `signoff --only
-  slack,clocks,electrical` on it: setup -13.9 ps at SS on 15 endpoints
-  (hot-set table key gate enables), hold -11.8 ps at SS on one scan input
-  and -6.2 ps at FF on 53 lane input ports, 85 slew pins (580 ps), and in
-  shift mode the two reset inputs timed as data (-2.19 ns, -0.52 ns).
-  `make layout-check-skew_partitioner` passes every check (SLVT 8.1%,
-  channels 10.8 um, pin order, layers). Its whole sign-off run was still
-  going when this was written.
+- **Top: rebuilt for the routed partitions' views, in detailed route.**
+  The first routed top (2026-12-24 morning) read setup -13.9 ps at SS on 15
+  endpoints, hold -6.2 ps at FF on 53 lane input ports and -11.8 ps at SS on
+  one scan input, 85 slew pins (580 ps), two shift-mode reset misses and a
+  VSS drop of 19.6%. Causes and trials are in `runs/top_rebuild_4.rst`:
+  the shift constraints timed the reset inputs against the functional
+  crossing bound (fixed in `constraints/skew_partitioner/shift.sdc`; no
+  shift setup miss remains on that database), the tree was balanced to the
+  globally routed partitions' clock latencies, 7 to 15 ps longer than the
+  routed ones (the top now reads the routed views), the worst slew pins
+  hang on the lanes' constant outputs, which the resizer does not repair,
+  and the VSS rails next to the partitions lie in their power-grid halo
+  without vias. Moving the rows clear of the halo cured the rails but twice
+  left the top's global route unconverged after an hour, so the top is
+  rebuilt with the old rows: the drop stays open. That rebuild's global
+  route has 0 overflow (setup -4.4 ps on scan enable pins, hold +10.0 ps,
+  flow constraints); its detailed route started at 19:28 on eight threads.
 - **Flat timing (`make flat-timing`) ran for the first time** and fails:
   the accept loop meets setup by +213 ps and the bank loop by +26.8 ps at
   SS, but the worst core path is -36.75 ps (top to lane 3), hold -13.7 ps
