@@ -97,7 +97,19 @@ scan-input hold buffer needed. Global route (``5_1_grt.log``)::
   setup repair final: worst -4.435 ps (17 endpoints, scan enable SE pins, flow constraints)
   hold repair final:  worst 10.016 ps
 
-Detailed route started at 19:28 on eight threads.
+Detailed route (``5_2_route.log``, 2 h 06 min on eight threads, 21.1 GB
+peak): 15,443, 3,347, 2,907, 248, 47, 10, 9 and finally 1 violation::
+
+  violation type: Short
+  	srcs: inst:u_lane0 net:offer_key\[25\]
+  	bbox = (92.2770, 54.0800) - (92.4480, 54.1120) on Layer M6
+
+The ``pkill`` that stopped run 3's make also matched run 4's make (the same
+command line), so run 4's make was stopped at 19:32 while its detailed
+route process went on to the end. The steps after it in the Makefile's
+recipe (fill cells, ``5_route.odb`` and its SDC, the copies into the build
+folder) were then run by hand with the recipe's own command, and ``make
+final-skew_partitioner`` took over from the ECO.
 
 Sketch partition, whole sign-off with record
 --------------------------------------------

@@ -50,7 +50,10 @@ commit 31c7142 on (`runs/top_rebuild_4.rst`).
   left the top's global route unconverged after an hour, so the top is
   rebuilt with the old rows: the drop stays open. That rebuild's global
   route has 0 overflow (setup -4.4 ps on scan enable pins, hold +10.0 ps,
-  flow constraints); its detailed route started at 19:28 on eight threads.
+  flow constraints); its detailed route (2 h 06 min on eight threads) ended
+  with 1 violation (a short on M6 between net offer_key[25] and lane 0's
+  obstruction at its east edge); the ECO and GDS were running when this was
+  written.
 - **Flat timing (`make flat-timing`) ran for the first time** and fails:
   the accept loop meets setup by +213 ps and the bank loop by +26.8 ps at
   SS, but the worst core path is -36.75 ps (top to lane 3), hold -13.7 ps
