@@ -50,3 +50,4 @@ skew_partitioner_global_route_3,skew_partitioner,global route from make (7 leaf 
 lane_partition_detailed_route_4,lane_partition,detailed route and ECO from make (0 violations; 1 h 29 min at 4 threads),3.1 (OpenRCX; functional),not read,7.7 (scan enable free),0,0,not read
 sketch_partition_detailed_route_4,sketch_partition,detailed route and ECO from make beside the top's route (0 violations; 3 h 07 min at 8 threads; 32.2 GB),10.1 (OpenRCX; functional),not read,-4.9 (scan enable free),0,0,not read
 skew_partitioner_detailed_route_3,skew_partitioner,detailed route and ECO from make beside the sketch's route (0 violations; 2 h 40 min at 7 threads; 19.1 GB),-68.3 (OpenRCX; functional),not read,-16.1 (scan enable free),0,0,not read
+skew_partitioner_detailed_route_4,skew_partitioner,detailed route and ECO from make on the routed partition views (1 violation left; 2 h 06 min at 8 threads; 21.1 GB),-65.5 (OpenRCX; functional),not read,-28.8 (scan enable free),0,1,not read

@@ -131,3 +131,50 @@ sketch of ``runs/rebuild_3_both_routes.rst`` (commit 1ee83c1 checked out,
 Every other check passed (slack, electrical, IR, LVS, equivalence,
 crossings, coverage and the rest); the clock misses are the pending row
 ``sketch_partition:clocks``.
+
+Rebuilt top (run 4): ECO, GDS and checks
+----------------------------------------
+
+Timing ECO under OpenRCX (``5_4_eco.log``)::
+
+  ECO before: worst setup -65.5 ps (functional), worst hold -28.8 ps (scan enable free), 194 slew and 0 capacitance violations
+  ECO round 1: hold below -28.8 ps, all 176 swaps of the round taken back
+  ECO: 0 threshold voltage swaps in all
+
+``signoff run signoff/skew_partitioner.toml -j 6 --only
+slack,clocks,electrical,ir,drc`` (build folder ``signoff_top_s7``)::
+
+  OPEN  electrical   7 of 13 items passed, 79 s
+        fail slew/func/SS: 185 pins over; worst _30679_/A1 0.6804 ns (at most 0.32)
+  OPEN  slack        29 of 36 items passed, 81 s
+        fail setup/func/SS: -0.024714 ns (at least 0), u_lane0/offer_index[0] to u_hot_set_table.select_refresh[0]$_DFF_P_/D; 16 of 10266 endpoints miss
+        fail hold/func/SS: -0.000763 ns, select_estimate[54] to search_candidate_estimate[6] D; 1 of 10184 endpoints miss
+        fail hold/func/TT: -0.004508 ns; 2 of 10184 endpoints miss
+        fail hold/func/FF: -0.014287 ns, select_estimate[25] to search_candidate_estimate[9] D; 5 of 10184 endpoints miss
+        (shift: the same hold misses; no shift setup miss)
+  FAIL  clocks       12 of 16 items passed, 399 s
+        fail port_skew/func/SS/core_clk: 0.09222 ns (at most 0.0588), u_input_stage2.g_chunk[1].main_register[26]$_DFF_P_/CLK at 0.4332, mean 0.5254; 96 of 1220 port registers over
+        fail port_skew/func/TT/core_clk: 0.067709 ns (at most 0.0588); 40 of 1220 port registers over
+        fail slew/func/TT: 64.118 ps (at most 60), u_register_bank.command_data[9]$_DFFE_PP_/CLK; 7 of 4454 pins over
+
+Against the first routed top, the 53 lane input ports' hold misses at FF
+and the shift-mode reset misses are gone; setup at SS is worse (-24.7 ps
+against -13.9 ps, now on the late refresh flags), the slew misses on the
+constant nets are longer, and the input stages' port registers now arrive
+up to 92 ps before the mean.
+
+``make layout-check-skew_partitioner``: every item passes but
+``rail_vias`` (the three VSS rails, 383.4, 383.4 and 91.8 um without a via),
+SLVT 8.2%, channels 10.8 um.
+
+``make flat-timing`` (slow and fast corner 3.2 and 3.1 minutes)::
+
+  accept loop into u_lane2: slack 209.97 ps (worst of the four)
+  bank loop from read data: slack 26.83 ps
+  miss slow: setup slack -48.67 ps, least_estimate[0] to u_lane3/u_collector.offer_valid
+  miss fast: hold slack -14.29 ps, select_estimate[25] to search_candidate_estimate[9]
+  miss fast: hold_lane_ports slack -7.07 ps, u_input_stage1 to u_lane1's input buffer
+  miss slow: core skew 247.6 ps over 100 ps
+  miss slow: lane to sketch skew 154.6 ps over 50 ps
+  miss fast: core skew 162.8 ps over 100 ps
+  miss fast: lane to sketch skew 101.4 ps over 50 ps
