@@ -34,31 +34,34 @@ commit 31c7142 on (`runs/top_rebuild_4.rst`).
   simulation (24 of 24) and mutants pass; its figures are now those in
   `runs/signoff.csv` (cell area 13,425 um2). `make
   layout-check-sketch_partition`: utilization 59.1%, over its 58% band.
-- **Top: rebuilt for the routed partitions' views, in detailed route.**
-  The first routed top (2026-12-24 morning) read setup -13.9 ps at SS on 15
-  endpoints, hold -6.2 ps at FF on 53 lane input ports and -11.8 ps at SS on
-  one scan input, 85 slew pins (580 ps), two shift-mode reset misses and a
-  VSS drop of 19.6%. Causes and trials are in `runs/top_rebuild_4.rst`:
-  the shift constraints timed the reset inputs against the functional
-  crossing bound (fixed in `constraints/skew_partitioner/shift.sdc`; no
-  shift setup miss remains on that database), the tree was balanced to the
+- **Top: rebuilt on the routed partitions' views; timing, clocks, slew
+  and IR open.** The first routed top (2026-12-24 morning) read setup
+  -13.9 ps at SS, hold -6.2 ps at FF on 53 lane input ports, 85 slew pins,
+  two shift-mode reset misses and a VSS drop of 19.6%. Causes and trials
+  are in `runs/top_rebuild_4.rst`: the shift constraints timed the reset
+  inputs against the functional crossing bound (fixed in
+  `constraints/skew_partitioner/shift.sdc`), the tree was balanced to the
   globally routed partitions' clock latencies, 7 to 15 ps longer than the
   routed ones (the top now reads the routed views), the worst slew pins
   hang on the lanes' constant outputs, which the resizer does not repair,
-  and the VSS rails next to the partitions lie in their power-grid halo
+  and three VSS rails next to the partitions lie in their power-grid halo
   without vias. Moving the rows clear of the halo cured the rails but twice
-  left the top's global route unconverged after an hour, so the top is
-  rebuilt with the old rows: the drop stays open. That rebuild's global
-  route has 0 overflow (setup -4.4 ps on scan enable pins, hold +10.0 ps,
-  flow constraints); its detailed route (2 h 06 min on eight threads) ended
-  with 1 violation (a short on M6 between net offer_key[25] and lane 0's
-  obstruction at its east edge); the ECO and GDS were running when this was
-  written.
-- **Flat timing (`make flat-timing`) ran for the first time** and fails:
-  the accept loop meets setup by +213 ps and the bank loop by +26.8 ps at
-  SS, but the worst core path is -36.75 ps (top to lane 3), hold -13.7 ps
-  into lane 0's inputs, and core skew is 230.8 ps at SS (limit 100 ps),
-  lane to sketch 146.9 ps (limit 50 ps).
+  left the top's global route unconverged after an hour, so the top was
+  rebuilt with the old rows. That rebuild: global route 0 overflow, detailed
+  route 1 violation left (a short on M6 at lane 0's east edge, 2 h 06 min),
+  no ECO swap kept. `signoff --only slack,clocks,electrical,ir,drc`: setup
+  -24.7 ps at SS on 16 endpoints (the refresh flags that capture 100 ps late
+  on purpose), hold -14.3 ps at FF on 5 endpoints inside the hot-set table,
+  the lane-input hold misses and the shift misses gone; 185 slew pins
+  (680 ps on the constant nets); clocks now fail on port register skew
+  (92.2 ps against 58.8 ps, input stage 2) and clock slew on 7 pins; IR and
+  DRC had not finished when this was written. `make
+  layout-check-skew_partitioner`: everything passes but `rail_vias`.
+- **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
+  loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
+  worst core path is -48.67 ps (top to lane 3), hold -14.29 ps at FF inside
+  the hot-set table and -7.07 ps into lane 1's inputs (was -13.41 ps), core
+  skew 247.6 ps at SS (limit 100 ps), lane to sketch 154.6 ps (limit 50 ps).
 - `make signoff` has not yet been run end to end in one session: the
   routes alone take over five hours here.
 - CI (`.ci/run`) passed at commit 3a46479 in a fresh clone with an empty
@@ -78,10 +81,10 @@ below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch sign-off slack check passed (run of 2026-12-24); top -13.9 ps on 15 endpoints; flat -36.75 ps | "lane_partition_final_2", sign-off runs and `make flat-timing` of 2026-12-24 | met on both partitions, open at the top |
-| Accept loop, flat | setup met in flat timing | +213.0 ps worst (into u_lane1) at SS | `make flat-timing`, 2026-12-24 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps; top -24.7 ps on 16 endpoints; flat -48.67 ps | "lane_partition_final_2", sign-off runs and `make flat-timing` of 2026-12-24 | met on both partitions, open at the top |
+| Accept loop, flat | setup met in flat timing | +210.0 ps worst (into u_lane2) at SS | `make flat-timing`, 2026-12-24 | met |
 | Bank read-modify-write loop | one cycle | +26.8 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, 2026-12-24 | met (estimate) |
-| Hold at SS and FF, 8 ps | met | lane +7.7 ps beyond the 8 ps uncertainty, every corner and mode; sketch -1.3 ps at FF on 2 scan inputs | "lane_partition_final_2", "sketch_partition_final_2" | met on the lane |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps and sketch +1.7 ps beyond the 8 ps uncertainty, every corner and mode; top -14.3 ps at FF on 5 endpoints | "lane_partition_final_2", sketch whole run with record and top run of 2026-12-24 | met on both partitions, open at the top |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | no failing path after the top's tree | "Top level clock tree and first global route" | open until routed |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check passed on the top's synthesized and placed databases | `signoff/skew_partitioner.toml` | open until run on the final database |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
@@ -89,14 +92,14 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 8.1% | `make layout-check-LEVEL`, 2026-12-24 | met on every level |
+| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 8.2% | `make layout-check-LEVEL`, 2026-12-24 | met on every level |
 | Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `make layout-check-LEVEL`, 2026-12-24 | open on both |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
 | Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
 | Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, 2026-12-24 | met |
-| Core skew across the hierarchy | 100 ps | 230.8 ps at SS, 144.8 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
-| Lane-to-sketch skew | 50 ps | worst pair 146.9 ps at SS, 106.4 ps at FF, flat | `make flat-timing`, 2026-12-24 | open |
+| Core skew across the hierarchy | 100 ps | 247.6 ps at SS, 162.8 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
+| Lane-to-sketch skew | 50 ps | worst pair 154.6 ps at SS, 101.4 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top VSS 19.6% in the north strip, VDD within 2.0% | sign-off runs of 2026-12-24 | met on both partitions, open at the top |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
