@@ -178,3 +178,14 @@ SLVT 8.2%, channels 10.8 um.
   miss slow: lane to sketch skew 154.6 ps over 50 ps
   miss fast: core skew 162.8 ps over 100 ps
   miss fast: lane to sketch skew 101.4 ps over 50 ps
+
+Static drop of the rebuilt top (same run)::
+
+  OPEN  ir           0 of 2 items passed, 825 s
+        fail drop/VDD: 11.911 % (at most 2), 83.4 mV at u_sketch (195.048, 114.837)
+        fail drop/VSS: 20.097 % (at most 2), 141 mV at delaybuf_88_core_clk (203.904, 161.46)
+
+The VSS figure is the rails' cause above. VDD read within its limit on the
+first routed top; the sketch's M6 to M7 supply vias are the same in both
+databases (592 on each rail, counted by a probe), and the cause was not
+found.

@@ -54,8 +54,10 @@ commit 31c7142 on (`runs/top_rebuild_4.rst`).
   on purpose), hold -14.3 ps at FF on 5 endpoints inside the hot-set table,
   the lane-input hold misses and the shift misses gone; 185 slew pins
   (680 ps on the constant nets); clocks now fail on port register skew
-  (92.2 ps against 58.8 ps, input stage 2) and clock slew on 7 pins; IR and
-  DRC had not finished when this was written. `make
+  (92.2 ps against 58.8 ps, input stage 2) and clock slew on 7 pins; IR
+  reads 20.1% on VSS and 11.9% on VDD (at the sketch; VDD was within its
+  limit before, cause not found); DRC had not finished when this was
+  written. `make
   layout-check-skew_partitioner`: everything passes but `rail_vias`.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
@@ -100,7 +102,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, 2026-12-24 | met |
 | Core skew across the hierarchy | 100 ps | 247.6 ps at SS, 162.8 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
 | Lane-to-sketch skew | 50 ps | worst pair 154.6 ps at SS, 101.4 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top VSS 19.6% in the north strip, VDD within 2.0% | sign-off runs of 2026-12-24 | met on both partitions, open at the top |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; rebuilt top VSS 20.1% (rails in the partitions' grid halo), VDD 11.9% at the sketch | sign-off runs of 2026-12-24 | met on both partitions, open at the top |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
