@@ -189,3 +189,11 @@ The VSS figure is the rails' cause above. VDD read within its limit on the
 first routed top; the sketch's M6 to M7 supply vias are the same in both
 databases (592 on each rail, counted by a probe), and the cause was not
 found.
+
+DRC of the rebuilt top's GDS (same run)::
+
+  PASS  drc          3 of 3 items passed, 2620 s
+  SIGNOFF FAIL skew_partitioner (not signed off): 1 passed; failed: clocks; open: ir, slack, electrical
+
+The detailed router's last violation (the M6 short against lane 0's
+obstruction) is not a DRC error in the merged GDS.

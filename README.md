@@ -56,8 +56,8 @@ commit 31c7142 on (`runs/top_rebuild_4.rst`).
   (680 ps on the constant nets); clocks now fail on port register skew
   (92.2 ps against 58.8 ps, input stage 2) and clock slew on 7 pins; IR
   reads 20.1% on VSS and 11.9% on VDD (at the sketch; VDD was within its
-  limit before, cause not found); DRC had not finished when this was
-  written. `make
+  limit before, cause not found); DRC passes on the merged GDS (the
+  router's last short lies against lane 0's obstruction only). `make
   layout-check-skew_partitioner`: everything passes but `rail_vias`.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
