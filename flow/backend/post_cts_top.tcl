@@ -24,8 +24,29 @@ estimate_parasitics -placement
 # tree's least_estimate[0] was clocked at 677 ps behind 60 ps of leaf wire
 # and 180 ps of slew, its neighbours at 613 ps (make build before the
 # split, placement parasitics at SS).
+# The tree builder's dummy loads (clkload*) hang on some leaves, and the
+# split passes over a leaf with any sink but a register or gate clock pin: on
+# the rebuilt top a register bank leaf of 60 um with one dummy load read
+# 64 ps of clock slew at TT against 60 ps (runs/top_rebuild_5.rst). The dummy
+# loads step off their nets for the split and return to the same nets.
+set dummy_loads {}
+foreach instance [$block getInsts] {
+  if {![string match clkload* [$instance getName]]} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend dummy_loads [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
 source flow/backend/split_clock_leaves.tcl
-puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)]"
+puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)], dummy loads set aside: [llength $dummy_loads]"
+foreach entry $dummy_loads {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -227,6 +248,91 @@ foreach {pattern skew} [expr {[info exists ::env(TOP_REGISTER_SKEW)] ? $::env(TO
       $pattern $net_name $stages [register_mean $group_pins] $target]
   }
 }
+
+# Line up the port registers' gated branches
+# Each chunk of an input or output stage has its own gated clocks, and the
+# tree builder balances the gates as sinks but not the trees behind them:
+# on the rebuilt top, input stage 2's main registers arrived 96 ps before
+# its skid registers after the tree (placement parasitics) and 92 ps before
+# the mean of the port registers after routing, against a port skew limit
+# of 58.8 ps (runs/top_rebuild_5.rst). A gated branch whose registers arrive
+# more than PORT_GROUP_EARLY_PS before the mean of all port groups gets delay
+# buffers right behind its gate, until it is within half of that.
+proc gate_groups {patterns} {
+  set groups {}
+  foreach net [get_nets -quiet $patterns] {
+    set registers {}
+    set name [get_full_name $net]
+    regsub {_clock$} $name {_register*} register_pattern
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $register_pattern]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers]} {
+      lappend groups [list $name $registers]
+    }
+  }
+  return $groups
+}
+
+proc groups_mean {groups} {
+  set total 0.0
+  set count 0
+  foreach group $groups {
+    foreach pin [lindex $group 1] {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set port_groups [gate_groups {u_input_stage*.g_chunk*_clock u_output_stage*.g_chunk*_clock}]
+if {[llength $port_groups] == 0} {
+  error "no gated clock of the input and output stages found"
+}
+set early $::env(PORT_GROUP_EARLY_PS)
+set port_buffers 0
+set branch_tails [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set mean [groups_mean $port_groups]
+  set moved 0
+  foreach group $port_groups {
+    lassign $group name registers
+    if {[register_mean $registers] >= $mean - $early} {
+      continue
+    }
+    set stages 0
+    while {[register_mean $registers] < $mean - $early / 2.0} {
+      if {$stages == 8} {
+        error "the gated branch $name is still early after 8 delay stages"
+      }
+      # The newest net of the branch keeps its driver and the new buffer;
+      # its other loads move behind the buffer.
+      if {![dict exists $branch_tails $name]} {
+        dict set branch_tails $name [$block findNet $name]
+      }
+      set net [dict get $branch_tails $name]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set buffer_name port_group_delay_$port_buffers
+      set delayed [add_clock_buffer $buffer_name BUFx4_ASAP7_75t_L $x $y $net]
+      move_loads $net $delayed [list $buffer_name]
+      dict set branch_tails $name $delayed
+      incr stages
+      incr port_buffers
+      estimate_parasitics -placement
+    }
+    incr moved
+    puts [format "Gated branch %s: %d delay stages, at %.1f ps against a port mean of %.1f" \
+      $name $stages [register_mean $registers] $mean]
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+puts [format "Port register groups: %d, %d delay buffers, mean %.1f ps" \
+  [llength $port_groups] $port_buffers [groups_mean $port_groups]]
 
 # Delay the top's tree until no feed must arrive before its head buffer
 set top_mean [top_register_mean]

@@ -28,6 +28,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins join the M7 straps
+# The halo is 0.27 um below and above the partitions (left, bottom, right,
+# top). At 0.54 um the M5 straps of the strips and channels stopped short of
+# the rows' outer rails 0.54 um from the partitions, whose VSS rails then
+# reached the mesh only at the die's side strips (static drop 20.1% on the
+# rebuilt top; make layout-check, rail_vias). At 0.27 um the straps reach
+# those rails, and no row moves.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lane_partition sketch_partition} \
-  -orient {R0} -halo {0.54 0.54 0.54 0.54}
+  -orient {R0} -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

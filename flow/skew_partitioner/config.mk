@@ -43,13 +43,12 @@ export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
 # A row that starts 0.54 um above a partition (or ends 0.54 um below one) has
-# its outer rail inside the partitions' power-grid halo, where pdngen drops
-# the M2 to M5 vias: that rail reaches the mesh only at the die edges, and on
-# the first routed top read a static drop of 19.6% on VSS under the core
-# clock's root buffer. At 0.81 um the first rail clears the halo (make
-# layout-check, rail_vias), but with it the top's global route twice failed
-# to converge within an hour (runs/top_rebuild_4.rst), so the halo stays at
-# 0.54 um and the drop stays open.
+# its outer rail 0.54 um from the partition. At 0.81 um the rows' rails
+# cleared the partitions' power-grid halo, but the top's global route then
+# twice failed to converge within an hour (runs/top_rebuild_4.rst); the rows
+# stay at 0.54 um, and flow/scripts/pdn_top.tcl narrows the grid's halo
+# above and below the partitions instead, so that the M5 straps reach those
+# rails.
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/scripts/pdn_top.tcl
 export POST_PDN_TCL = flow/scripts/check_power.tcl
@@ -65,5 +64,12 @@ export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
 # Channel blockages and the lanes' broadcast buffers before global placement,
 # blockages removed before detailed placement
 export PLACE_DENSITY = 0.60
+# Slew and capacitance margins of repair_design
+# After detailed routing the rebuilt top read about 150 pins between 320 and
+# 400 ps of slew at SS on long nets from the south strip to the north strip,
+# which the placement and global-route estimates had kept under 320 ps
+# (runs/top_rebuild_5.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/pre_global_place_top.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/pre_detail_place_top.tcl

@@ -104,7 +104,9 @@ module skew_partitioner
   logic [LANES-1:0][KEY_BITS-1:0]         offer_key;
   logic [LANES-1:0][COUNT_BITS-1:0]       offer_estimate;
   logic [LANES-1:0]                       offer_hit;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   lane_offer_index;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   offer_index;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   out_hot_index_kept;
   logic [LANES-1:0]                       lane_drained;
 
   // Broadcasts to the lanes
@@ -143,6 +145,36 @@ module skew_partitioner
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
+
+  // Hot-set indices from the lanes
+  // A lane's offer index and hot index name one of the HOT_ENTRIES entries
+  // of its copy of the hot set, so their bits from HOT_SLOT_BITS up are
+  // always 0 (checked below in simulation). The top takes those bits as 0
+  // rather than from the lanes: in the lanes' views they are constant pins
+  // without a timing arc, whose long nets the resizer does not buffer
+  // (sign-off slew of 680 ps at SS on the rebuilt top), and in the lookup of
+  // the refresh flags they added two gate levels behind the lane boundary.
+  localparam int HOT_SLOT_BITS = $clog2(HOT_ENTRIES);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hot_index
+    assign offer_index[lane] = HOT_INDEX_BITS'(lane_offer_index[lane][HOT_SLOT_BITS-1:0]);
+    assign out_hot_index_kept[lane] = HOT_INDEX_BITS'(lane_out_hot_index[lane][HOT_SLOT_BITS-1:0]);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (core_reset_n && offer_valid[lane]) begin
+        assert (lane_offer_index[lane] >> HOT_SLOT_BITS == '0)
+          else $error("lane %0d offers index %0d, beyond the hot set", lane, lane_offer_index[lane]);
+      end
+      if (core_reset_n && lane_out_valid[lane]) begin
+        assert (lane_out_hot_index[lane] >> HOT_SLOT_BITS == '0)
+          else $error("lane %0d returns hot index %0d, beyond the hot set", lane, lane_out_hot_index[lane]);
+      end
+    end
+  end
+`endif
 
   // The top's own chains are stitched by the flow
   assign scan_out[18:16] = '0;
@@ -219,7 +251,7 @@ module skew_partitioner
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[0]),
     .in_ready  (lane_out_ready[0]),
-    .in_data   ({lane_out_hot_index[0], lane_out_hot[0], lane_out_bucket[0], lane_out_row_id[0], lane_out_key[0]}),
+    .in_data   ({out_hot_index_kept[0], lane_out_hot[0], lane_out_bucket[0], lane_out_row_id[0], lane_out_key[0]}),
     .out_valid (out0_valid),
     .out_ready (out0_ready),
     .out_data  ({out0_hot_index, out0_hot, out0_bucket, out0_row_id, out0_key})
@@ -233,7 +265,7 @@ module skew_partitioner
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[1]),
     .in_ready  (lane_out_ready[1]),
-    .in_data   ({lane_out_hot_index[1], lane_out_hot[1], lane_out_bucket[1], lane_out_row_id[1], lane_out_key[1]}),
+    .in_data   ({out_hot_index_kept[1], lane_out_hot[1], lane_out_bucket[1], lane_out_row_id[1], lane_out_key[1]}),
     .out_valid (out1_valid),
     .out_ready (out1_ready),
     .out_data  ({out1_hot_index, out1_hot, out1_bucket, out1_row_id, out1_key})
@@ -247,7 +279,7 @@ module skew_partitioner
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[2]),
     .in_ready  (lane_out_ready[2]),
-    .in_data   ({lane_out_hot_index[2], lane_out_hot[2], lane_out_bucket[2], lane_out_row_id[2], lane_out_key[2]}),
+    .in_data   ({out_hot_index_kept[2], lane_out_hot[2], lane_out_bucket[2], lane_out_row_id[2], lane_out_key[2]}),
     .out_valid (out2_valid),
     .out_ready (out2_ready),
     .out_data  ({out2_hot_index, out2_hot, out2_bucket, out2_row_id, out2_key})
@@ -261,7 +293,7 @@ module skew_partitioner
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[3]),
     .in_ready  (lane_out_ready[3]),
-    .in_data   ({lane_out_hot_index[3], lane_out_hot[3], lane_out_bucket[3], lane_out_row_id[3], lane_out_key[3]}),
+    .in_data   ({out_hot_index_kept[3], lane_out_hot[3], lane_out_bucket[3], lane_out_row_id[3], lane_out_key[3]}),
     .out_valid (out3_valid),
     .out_ready (out3_ready),
     .out_data  ({out3_hot_index, out3_hot, out3_bucket, out3_row_id, out3_key})
@@ -297,7 +329,7 @@ module skew_partitioner
     .offer_key            (offer_key[0]),
     .offer_estimate       (offer_estimate[0]),
     .offer_hit            (offer_hit[0]),
-    .offer_index          (offer_index[0]),
+    .offer_index          (lane_offer_index[0]),
     .drained              (lane_drained[0]),
     .least_estimate       (least_estimate),
     .cam_write_valid      (cam_write_valid),
@@ -340,7 +372,7 @@ module skew_partitioner
     .offer_key            (offer_key[1]),
     .offer_estimate       (offer_estimate[1]),
     .offer_hit            (offer_hit[1]),
-    .offer_index          (offer_index[1]),
+    .offer_index          (lane_offer_index[1]),
     .drained              (lane_drained[1]),
     .least_estimate       (least_estimate),
     .cam_write_valid      (cam_write_valid),
@@ -383,7 +415,7 @@ module skew_partitioner
     .offer_key            (offer_key[2]),
     .offer_estimate       (offer_estimate[2]),
     .offer_hit            (offer_hit[2]),
-    .offer_index          (offer_index[2]),
+    .offer_index          (lane_offer_index[2]),
     .drained              (lane_drained[2]),
     .least_estimate       (least_estimate),
     .cam_write_valid      (cam_write_valid),
@@ -426,7 +458,7 @@ module skew_partitioner
     .offer_key            (offer_key[3]),
     .offer_estimate       (offer_estimate[3]),
     .offer_hit            (offer_hit[3]),
-    .offer_index          (offer_index[3]),
+    .offer_index          (lane_offer_index[3]),
     .drained              (lane_drained[3]),
     .least_estimate       (least_estimate),
     .cam_write_valid      (cam_write_valid),
