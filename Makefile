@@ -241,6 +241,13 @@ SCAN_SHIFT_OUT ?= build/scan_shift
 xcheck:
 	python3 scripts/xcheck.py --out $(XCHECK_OUT)
 
+# The top's assertion on the lanes' hot-set indices, seen to fail on a
+# forced index
+HOT_INDEX_PROBE_OUT ?= build/hot_index_probe
+.PHONY: hot-index-probe
+hot-index-probe:
+	scripts/hot_index_probe.sh $(HOT_INDEX_PROBE_OUT)
+
 scan-shift: $(foreach level,$(PRESENT),build/$(level)/place.odb)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(PRESENT) --out $(SCAN_SHIFT_OUT)
 
@@ -313,12 +320,13 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) -j3 ci-function ci-sketch ci-lane
 	$(MAKE) ci-top
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	@echo "ci: function checks of the top level"
 	signoff run signoff/skew_partitioner.toml -j 4 --only $(CI_CHECKS) --out $(CI_OUT)/function
 	$(MAKE) xcheck
+	$(MAKE) hot-index-probe
 
 ci-sketch:
 	@echo "ci: sketch partition through placement"
