@@ -220,6 +220,19 @@ FLAT_TIMING_OUT ?= build/flat_timing
 flat-timing: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --out $(FLAT_TIMING_OUT)
 
+# Static drop of the top's grid from the M9 straps to the partitions' supply
+# pins. The top's cells take the power that the sign-off's power check writes.
+IR_FEED_OUT ?= build/ir_feed
+IR_FEED_DATABASE ?= build/$(TOP)/final.odb
+IR_FEED_CELL_POWER ?= build/signoff_all/$(TOP)/power/instances.tsv
+.PHONY: ir-partition-feed ir-partition-feed-selftest
+ir-partition-feed: $(IR_FEED_DATABASE)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_partition_feed.py --database $(IR_FEED_DATABASE) \
+		--cell-power $(IR_FEED_CELL_POWER) --out $(IR_FEED_OUT)
+ir-partition-feed-selftest:
+	FLOW_HOME=$(FLOW_HOME) IR_FEED_DATABASE=$(IR_FEED_DATABASE) IR_FEED_OUT=$(IR_FEED_OUT)/selftest \
+		scripts/ir_partition_feed_selftest.sh
+
 # Every level to GDS, the sign-off command on each, and the project's own checks
 .PHONY: signoff
 signoff:

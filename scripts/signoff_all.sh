@@ -57,6 +57,10 @@ step layout_check make layout-check
 step layout_check_selftest make layout-check-selftest
 step flat_timing make flat-timing FLAT_TIMING_OUT="$out/flat_timing"
 step compare_traces make compare-traces COMPARE_TRACES_OUT="$out/compare_traces"
+step hot_index_probe make hot-index-probe HOT_INDEX_PROBE_OUT="$out/hot_index_probe"
+step ir_partition_feed make ir-partition-feed IR_FEED_OUT="$out/ir_feed" \
+  IR_FEED_CELL_POWER="$out/skew_partitioner/power/instances.tsv"
+step ir_partition_feed_selftest make ir-partition-feed-selftest IR_FEED_OUT="$out/ir_feed"
 
 echo "signoff_all: $failures failed, summary in $summary"
 [ "$failures" -eq 0 ]

@@ -95,7 +95,7 @@ reason = "Read data and response status, written at the edge that changes the ac
 [[crossing]]
 scheme = "static"
 from = ["u_lane*.offer_index[4]", "u_lane*.offer_index[5]", "u_lane*.out_hot_index[4]", "u_lane*.out_hot_index[5]"]
-reason = "Tied low inside the lane partition, whose Liberty gives these pins function 0 and no clock arc. With 16 hot-set entries only index bits 3 to 0 are used."
+reason = "Tied low inside the lane partition, whose Liberty gives these pins function 0 and no clock arc. With 16 hot-set entries only index bits 3 to 0 are used, and the top leaves these pins open and takes the bits as 0 (an assertion in the top checks them in simulation)."
 
 [[allow]]
 what = "unread_input"
