@@ -270,7 +270,7 @@ proc gate_groups {patterns} {
       }
     }
     if {[llength $registers]} {
-      lappend groups [list $name $registers]
+      lappend groups [list $name $registers [sta::sta_to_db_net $net]]
     }
   }
   return $groups
@@ -299,7 +299,7 @@ for {set round 0} {$round < 3} {incr round} {
   set mean [groups_mean $port_groups]
   set moved 0
   foreach group $port_groups {
-    lassign $group name registers
+    lassign $group name registers gated_net
     if {[register_mean $registers] >= $mean - $early} {
       continue
     }
@@ -311,7 +311,7 @@ for {set round 0} {$round < 3} {incr round} {
       # The newest net of the branch keeps its driver and the new buffer;
       # its other loads move behind the buffer.
       if {![dict exists $branch_tails $name]} {
-        dict set branch_tails $name [$block findNet $name]
+        dict set branch_tails $name $gated_net
       }
       set net [dict get $branch_tails $name]
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
