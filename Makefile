@@ -54,7 +54,7 @@ CHECK_LIBS_skew_partitioner := $(foreach block,$(PARTITIONS),build/$(block)/$(bl
 # Scripts of one level only, so that a change to the top's floorplan never
 # rebuilds a partition
 TOP_SCRIPTS := $(addprefix flow/scripts/,floorplan_size_top.tcl post_floorplan_top.tcl macro_place_top.tcl pdn_top.tcl \
-	pre_global_place_top.tcl pre_detail_place_top.tcl)
+	pre_global_place_top.tcl pre_detail_place_top.tcl lane_channel_cells.tcl)
 PARTITION_SCRIPTS := $(addprefix flow/scripts/,floorplan_size.tcl post_floorplan.tcl pdn_partition.tcl macro_place_sketch.tcl)
 SHARED_SCRIPTS := $(filter-out flow/scripts/synthesize.tcl flow/scripts/scan_stitch.tcl flow/scripts/write_abstract.tcl \
 	$(TOP_SCRIPTS) $(PARTITION_SCRIPTS),$(wildcard flow/scripts/*.tcl))

@@ -13,6 +13,8 @@ foreach instance [$block getInsts] {
   }
 }
 
+source flow/scripts/lane_channel_cells.tcl
+
 # Read the constraints against the tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -48,6 +50,7 @@ foreach entry $dummy_loads {
   $iterm connect $net
 }
 global_connect
+puts "Cells moved off the lanes: [move_cells_off_lanes]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -381,9 +384,11 @@ dict for {name feed} $feeds {
 
 # Legalize the feeds and repair
 global_connect
+puts "Cells moved off the lanes: [move_cells_off_lanes]"
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+puts "Cells moved off the lanes: [move_cells_off_lanes]"
 detailed_placement
 
 # Scan inputs that hold repair leaves short

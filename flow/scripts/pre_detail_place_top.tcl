@@ -13,3 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "Placement blockages removed: $removed"
+
+# Move cells over the lanes to the channel of their pins
+source flow/scripts/lane_channel_cells.tcl
+puts "Cells moved off the lanes: [move_cells_off_lanes]"

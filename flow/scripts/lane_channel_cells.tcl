@@ -1,0 +1,93 @@
+# Cells over the lanes
+
+# Move each cell that stands over a lane into one of the two channels beside
+# that lane, on the side of the pins it connects to at lane height. Left to
+# the legalizer, two buffers of one net can land in the channels on either
+# side of a lane, and the net must then cross the lane, where the top has no
+# horizontal track (scan_out[6] and [7] from lane 3 on the top's fifth
+# build). Pins of cells still over a lane are not counted, so a chain of
+# buffers follows its first buffer over two passes.
+proc move_cells_off_lanes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lanes {}
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "lane_partition"} {
+      set box [$instance getBBox]
+      lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  if {[llength $lanes] != 4} {
+    error "expected four lanes, found [llength $lanes]"
+  }
+
+  # Channel centres either side of each lane
+  set sides {}
+  set west [$core xMin]
+  for {set index 0} {$index < 4} {incr index} {
+    lassign [lindex $lanes $index] x0 y0 x1 y1
+    set east [expr {$index < 3 ? [lindex $lanes [expr {$index + 1}] 0] : [$core xMax]}]
+    lappend sides [list [expr {($west + $x0) / 2}] [expr {($x1 + $east) / 2}]]
+    set west $x1
+  }
+
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set over {}
+    foreach instance [$block getInsts] {
+      if {[$instance isFixed] || [[$instance getMaster] isBlock]} {
+        continue
+      }
+      set box [$instance getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set index 0
+      foreach lane $lanes {
+        lassign $lane x0 y0 x1 y1
+        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+          dict set over [$instance getName] [list $instance $index $y0 $y1]
+          break
+        }
+        incr index
+      }
+    }
+    dict for {name entry} $over {
+      lassign $entry instance index y0 y1
+      # Collect connected pins at lane height
+      set xs {}
+      foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $instance || [dict exists $over [[$other getInst] getName]]} {
+            continue
+          }
+          set pin [$other getBBox]
+          set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          if {$py >= $y0 && $py <= $y1} {
+            lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          }
+        }
+      }
+      if {![llength $xs]} {
+        continue
+      }
+      # Pick the nearer channel in sum of distances
+      lassign [lindex $sides $index] west_x east_x
+      set west_cost 0
+      set east_cost 0
+      foreach x $xs {
+        set west_cost [expr {$west_cost + abs($x - $west_x)}]
+        set east_cost [expr {$east_cost + abs($x - $east_x)}]
+      }
+      set target [expr {$west_cost <= $east_cost ? $west_x : $east_x}]
+      set width [[$instance getMaster] getWidth]
+      $instance setLocation [expr {$target - $width / 2}] [[$instance getBBox] yMin]
+      incr moved
+    }
+  }
+  return $moved
+}
