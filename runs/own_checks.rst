@@ -78,6 +78,66 @@ passes and the simulation fails:
 
    scan_shift: FAIL lane_partition: chain 0: bit 0 of the pattern came out as X, expected 0 after 2030 cycles
 
+Hot-index assertion probe
+-------------------------
+
+The top takes bits 5 and 4 of each lane's offer index and hot index as 0,
+because a lane's indices name one of its 16 hot-set entries, and an
+assertion in ``rtl/top/skew_partitioner.sv`` reports a lane that drives them
+in simulation. ``make hot-index-probe`` compiles the top's RTL with
+``tests/cases/hot_index_probe_tb.sv`` in Icarus Verilog, which forces lane 0's
+offer index to 17 with its offer valid for one cycle after reset, and passes
+only if the bench reaches its end and the assertion reported the forced
+index (2 s):
+
+.. code-block:: text
+
+   hot_index_probe: PASS the assertion reported the forced index:
+   ERROR: rtl/top/skew_partitioner.sv:169: lane 0 offers index 17, beyond the hot set
+
+The sign-off bench (16 of 16 items, every test) and ``make compare-traces``
+(uniform and Zipf, 24,381 cycles each, cycle for cycle against the frozen
+RTL) passed with the assertion in place, so no lane drove those bits in any
+of those runs.
+
+Partition feed of the top's grid
+--------------------------------
+
+The sign-off IR check loads a hardened block's own-run power onto the block
+instance, and its solver draws that current at one node in the middle of each
+supply pin shape of the block. On the top that puts the sketch's 168.6 mW on
+16 nodes at x = 195.048 um (``ir/VDD.current.csv`` of the run of 2026-12-24
+evening), where the sketch draws it through 560 M6 to M7 vias on each rail
+along its 376 um stripes, and the check reads 83.4 mV (11.9%) at u_sketch.
+``make ir-partition-feed`` stands in for that part. It dumps the top's VDD
+and VSS special wires with OpenROAD, builds a resistor network from M1 to M9
+(sheet resistance from the flow's RC setting, each via as its cuts in
+parallel), holds every M9 strap at the supply, spreads each partition's
+power from ``runs/signoff.csv`` evenly over the M6 to M7 vias on its pins,
+loads the top's cells on their rails at the per-instance power of the
+sign-off power check, and solves the network with a preconditioned
+conjugate gradient in numpy (12 s). It fails when a database, power figure or
+via site is missing, a line does not parse, or the solver does not converge.
+
+On the routed top of 2026-12-24 evening (``top_rebuild_4.rst``)::
+
+   VDD  u_sketch      560     240.869      7.28     1.040%     4.58  380.72, 122.94
+   VDD  top cells   33382      10.864      4.34     0.620%     1.51  230.55, 6.88 (hold9912)
+   VSS  u_sketch      560     240.869      7.70     1.100%     4.25  380.08, 122.55
+   VSS  top cells   33382      10.864    186.52    26.646%     1.91  203.90, 161.59 (delaybuf_88_core_clk)
+   VDD  PASS  worst 7.28 mV (1.040%) at u_sketch at 380.72, 122.94 um, limit 2.0%
+   VSS  FAIL  worst 186.52 mV (26.646%) at top cell delaybuf_88_core_clk at 203.90, 161.59 um, limit 2.0%
+
+The VSS miss is the rail without vias of that build. ``make
+ir-partition-feed-selftest`` runs seven cases: the database as built passes,
+a missing database, a missing power figure and a missing cell power table
+stop with FAIL, the sketch fed through one via of each rail fails at
+779.7 mV, the sketch with no via fails for want of a via site, and the mesh
+with the M8 to M9 vias kept only on the outer M9 straps fails at 285.2 mV.
+The model leaves out the package and bumps (every M9 strap is an ideal
+source), the partitions' own grids (each has its own 1.0% at its level) and
+any peak inside a rail segment.
+
 Not checked
 -----------
 

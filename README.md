@@ -157,6 +157,8 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | clock tree, global and detailed route, GDS and netlist, and a partition's timing views |
 | `make layout-check`, `make flat-timing` | the targets of the routed levels that sign-off does not measure, and flat timing across the hierarchy |
 | `make compare-traces` | port traces of the sustained workloads against the frozen RTL |
+| `make hot-index-probe` | forces a lane's offer index beyond the hot set and expects the top's assertion to report it |
+| `make ir-partition-feed`, `make ir-partition-feed-selftest` | static drop of the top's grid from the M9 straps to the partitions' supply pins, each partition's power spread over its M6 to M7 vias, and its self-test |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 model/partitioner_model.py --check` | the reference model's self test |
