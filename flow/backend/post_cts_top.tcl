@@ -399,4 +399,46 @@ detailed_placement
 # round, right at its pin.
 source flow/backend/scan_input_hold.tcl
 puts "Scan-input hold buffers: [scan_input_hold $::env(HOLD_SLACK_MARGIN)]"
+
+# Data inputs of the late search registers
+# These registers capture 100 ps late (TOP_REGISTER_SKEW). On the rebuilt top
+# their data inputs lost 24 ps of hold between the global route's repair and
+# sign-off (select_estimate to search_candidate_estimate, -14.3 ps at FF,
+# runs/top_rebuild_4.rst). A data input under LATE_REGISTER_HOLD_PS of hold
+# slack gets a delay buffer at its pin, a round at a time. Their setup paths
+# have over 300 ps to spare. Extra clock uncertainty on these registers
+# stalled the repair on their scan inputs instead (runs/top_rebuild_5.rst).
+set late_pins [get_pins -quiet {u_hot_set_table.search_candidate_key*/D u_hot_set_table.search_candidate_estimate*/D}]
+if {![llength $late_pins]} {
+  error "no data input of the search candidate registers found"
+}
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set late_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -to $late_pins -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::env(LATE_REGISTER_HOLD_PS)] {
+    lappend short [$path_end pin]
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block $master late_hold_$late_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block late_hold_net_$late_buffers]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    incr late_buffers
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Late-register hold buffers: $late_buffers in $round rounds"
 check_placement -verbose

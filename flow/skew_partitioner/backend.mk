@@ -23,6 +23,9 @@ export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.s
 # Gated branches of the port registers more than this early are delayed
 # (post_cts_top.tcl)
 export PORT_GROUP_EARLY_PS = 20
+# Hold slack that the late search registers' data inputs get after repair
+# (post_cts_top.tcl)
+export LATE_REGISTER_HOLD_PS = 35
 # Long clock leaves are split (split_clock_leaves.tcl)
 export CLOCK_LEAF_SPAN_UM = 40
 
