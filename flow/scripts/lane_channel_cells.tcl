@@ -1,12 +1,12 @@
 # Cells over the lanes
 
-# Move each cell that stands over a lane into one of the two channels beside
-# that lane, on the side of the pins it connects to at lane height. Left to
-# the legalizer, two buffers of one net can land in the channels on either
-# side of a lane, and the net must then cross the lane, where the top has no
-# horizontal track (scan_out[6] and [7] from lane 3 on the top's fifth
-# build). Pins of cells still over a lane are not counted, so a chain of
-# buffers follows its first buffer over two passes.
+# Move each cell that stands over a lane into the channel or side strip
+# nearest to the pins it connects to at lane height. Left to the legalizer,
+# two buffers of one net can land in the channels on either side of a lane,
+# and the net must then cross the lane, where the top has no horizontal track
+# (scan_out[6] and [7] from lane 3's east edge on the top's fifth build).
+# Pins of cells still over a lane are not counted, so a chain of buffers
+# follows its first buffer over two passes.
 proc move_cells_off_lanes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -22,15 +22,15 @@ proc move_cells_off_lanes {} {
     error "expected four lanes, found [llength $lanes]"
   }
 
-  # Channel centres either side of each lane
-  set sides {}
+  # Centres of the side strips and channels
+  set channels {}
   set west [$core xMin]
-  for {set index 0} {$index < 4} {incr index} {
-    lassign [lindex $lanes $index] x0 y0 x1 y1
-    set east [expr {$index < 3 ? [lindex $lanes [expr {$index + 1}] 0] : [$core xMax]}]
-    lappend sides [list [expr {($west + $x0) / 2}] [expr {($x1 + $east) / 2}]]
+  foreach lane $lanes {
+    lassign $lane x0 y0 x1 y1
+    lappend channels [expr {($west + $x0) / 2}]
     set west $x1
   }
+  lappend channels [expr {($west + [$core xMax]) / 2}]
 
   set moved 0
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -42,18 +42,16 @@ proc move_cells_off_lanes {} {
       set box [$instance getBBox]
       set cx [expr {([$box xMin] + [$box xMax]) / 2}]
       set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-      set index 0
       foreach lane $lanes {
         lassign $lane x0 y0 x1 y1
         if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
-          dict set over [$instance getName] [list $instance $index $y0 $y1]
+          dict set over [$instance getName] [list $instance $y0 $y1]
           break
         }
-        incr index
       }
     }
     dict for {name entry} $over {
-      lassign $entry instance index y0 y1
+      lassign $entry instance y0 y1
       # Collect connected pins at lane height
       set xs {}
       foreach iterm [$instance getITerms] {
@@ -75,15 +73,18 @@ proc move_cells_off_lanes {} {
       if {![llength $xs]} {
         continue
       }
-      # Pick the nearer channel in sum of distances
-      lassign [lindex $sides $index] west_x east_x
-      set west_cost 0
-      set east_cost 0
-      foreach x $xs {
-        set west_cost [expr {$west_cost + abs($x - $west_x)}]
-        set east_cost [expr {$east_cost + abs($x - $east_x)}]
+      # Pick the channel nearest in sum of distances
+      set target {}
+      foreach channel $channels {
+        set cost 0
+        foreach x $xs {
+          set cost [expr {$cost + abs($x - $channel)}]
+        }
+        if {$target eq {} || $cost < $best} {
+          set target $channel
+          set best $cost
+        }
       }
-      set target [expr {$west_cost <= $east_cost ? $west_x : $east_x}]
       set width [[$instance getMaster] getWidth]
       $instance setLocation [expr {$target - $width / 2}] [[$instance getBBox] yMin]
       incr moved
