@@ -13,7 +13,92 @@ foreach instance [$block getInsts] {
   }
 }
 
-source flow/scripts/lane_channel_cells.tcl
+# Move each cell at lane height to the channel of its pins
+# Placement leaves cells in the channels beside the lanes whose pins at lane
+# height lie in another channel or side strip, so that their nets must cross
+# a lane, where the top has no horizontal track (input buffers of scan_in[0]
+# and [1] in the channel west of lane 2 for pins on lane 3's east edge, on
+# the top's fifth build). Each such cell moves to the channel or strip
+# nearest to those pins in sum of distances, a partition pin counting ten
+# times, since it cannot move. Two passes let a chain follow its first cell.
+proc move_cells_to_pin_channels {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lanes {}
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "lane_partition"} {
+      set box [$instance getBBox]
+      lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  lassign [lindex $lanes 0] x0 bottom x1 top
+  set channels {}
+  set west [$core xMin]
+  foreach lane $lanes {
+    lappend channels [list $west [lindex $lane 0]]
+    set west [lindex $lane 2]
+  }
+  lappend channels [list $west [$core xMax]]
+
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach instance [$block getInsts] {
+      if {[$instance isFixed] || [[$instance getMaster] isBlock] || [[$instance getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set box [$instance getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$cy <= $bottom || $cy >= $top} {
+        continue
+      }
+      set xs {}
+      foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $instance} {
+            continue
+          }
+          set pin [$other getBBox]
+          set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          if {$py > $bottom && $py < $top} {
+            set weight [expr {[[[$other getInst] getMaster] isBlock] ? 10 : 1}]
+            lappend xs [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $weight]
+          }
+        }
+      }
+      if {![llength $xs]} {
+        continue
+      }
+      set target {}
+      foreach channel $channels {
+        lassign $channel west east
+        set centre [expr {($west + $east) / 2}]
+        set cost 0
+        foreach entry $xs {
+          lassign $entry x weight
+          set cost [expr {$cost + $weight * abs($x - $centre)}]
+        }
+        if {$target eq {} || $cost < $best} {
+          set target $channel
+          set best $cost
+        }
+      }
+      lassign $target west east
+      if {$cx >= $west && $cx <= $east} {
+        continue
+      }
+      set width [[$instance getMaster] getWidth]
+      $instance setLocation [expr {($west + $east - $width) / 2}] [$box yMin]
+      incr moved
+    }
+  }
+  return $moved
+}
 
 # Read the constraints against the tree
 set ::clock_tree_built 1
@@ -50,7 +135,7 @@ foreach entry $dummy_loads {
   $iterm connect $net
 }
 global_connect
-puts "Cells moved off the lanes: [move_cells_off_lanes]"
+puts "Cells moved to the channels of their pins: [move_cells_to_pin_channels]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -384,11 +469,11 @@ dict for {name feed} $feeds {
 
 # Legalize the feeds and repair
 global_connect
-puts "Cells moved off the lanes: [move_cells_off_lanes]"
+puts "Cells moved to the channels of their pins: [move_cells_to_pin_channels]"
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
-puts "Cells moved off the lanes: [move_cells_off_lanes]"
+puts "Cells moved to the channels of their pins: [move_cells_to_pin_channels]"
 detailed_placement
 
 # Scan inputs that hold repair leaves short
