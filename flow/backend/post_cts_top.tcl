@@ -20,7 +20,9 @@ foreach instance [$block getInsts] {
 # and [1] in the channel west of lane 2 for pins on lane 3's east edge, on
 # the top's fifth build). Each such cell moves to the channel or strip
 # nearest to those pins in sum of distances, a partition pin counting ten
-# times, since it cannot move. Two passes let a chain follow its first cell.
+# times, since it cannot move. A cell whose pins lie in several channels
+# goes to the channel under the sketch. Two passes let a chain follow its
+# first cell.
 proc move_cells_to_pin_channels {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -33,6 +35,8 @@ proc move_cells_to_pin_channels {} {
   }
   set lanes [lsort -integer -index 0 $lanes]
   lassign [lindex $lanes 0] x0 bottom x1 top
+  set sketch_box [[$block findInst u_sketch] getBBox]
+  set under_y [expr {($top + [$sketch_box yMin]) / 2}]
   set channels {}
   set west [$core xMin]
   foreach lane $lanes {
@@ -74,7 +78,25 @@ proc move_cells_to_pin_channels {} {
       if {![llength $xs]} {
         continue
       }
+      # Channels of the pins, and the nearest in sum of distances
+      set used {}
       set target {}
+      set total 0.0
+      set weights 0
+      foreach entry $xs {
+        lassign $entry x weight
+        set nearest {}
+        foreach channel $channels {
+          set distance [expr {abs($x - ([lindex $channel 0] + [lindex $channel 1]) / 2)}]
+          if {$nearest eq {} || $distance < $nearest_distance} {
+            set nearest $channel
+            set nearest_distance $distance
+          }
+        }
+        dict set used $nearest 1
+        set total [expr {$total + $weight * $x}]
+        incr weights $weight
+      }
       foreach channel $channels {
         lassign $channel west east
         set centre [expr {($west + $east) / 2}]
@@ -88,11 +110,18 @@ proc move_cells_to_pin_channels {} {
           set best $cost
         }
       }
+      set width [[$instance getMaster] getWidth]
+      if {[dict size $used] > 1} {
+        # Pins in several channels: the cell goes to the channel under the
+        # sketch, and each net reaches it up its own channel
+        $instance setLocation [expr {int($total / $weights) - $width / 2}] [expr {int($under_y)}]
+        incr moved
+        continue
+      }
       lassign $target west east
       if {$cx >= $west && $cx <= $east} {
         continue
       }
-      set width [[$instance getMaster] getWidth]
       $instance setLocation [expr {($west + $east - $width) / 2}] [$box yMin]
       incr moved
     }
