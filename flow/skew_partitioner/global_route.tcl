@@ -17,14 +17,3 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M8 1.0
-
-# Vertical tracks over the sketch
-# Each lane's broadcast nets run straight down M7 over the sketch above the
-# channel west of the lane. With M7 derated by 25% there, three such columns
-# stayed one track short through every extra iteration (465 gcells on the
-# fifth build's trees, runs/top_rebuild_5.rst). Over the sketch M7 holds only
-# these straight runs, so it keeps nearly all of its tracks.
-set sketch_box [[[ord::get_db_block] findInst u_sketch] getBBox]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set_global_routing_region_adjustment [list [expr {[$sketch_box xMin] / double($dbu)}] [expr {[$sketch_box yMin] / double($dbu)}] \
-  [expr {[$sketch_box xMax] / double($dbu)}] [expr {[$sketch_box yMax] / double($dbu)}]] -layer M7 -adjustment 0.05
