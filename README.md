@@ -19,7 +19,10 @@ The design is **not signed off**. Every level was rebuilt by `make` from
 committed files on a new machine, from an empty build folder, at commits
 a56edbc to 8705325; records are `runs/rebuild_3_both_routes.rst` and
 `runs/sketch_macro_clock_drivers.rst`. The top was rebuilt again from
-commit 31c7142 on (`runs/top_rebuild_4.rst`).
+commit 31c7142 on (`runs/top_rebuild_4.rst`), and the top's figures below
+come from that build (commit 1ee83c1). The top's sources have changed since
+(commits 6b60d71 to the one that carries this status, `runs/top_rebuild_5.rst`),
+and no top built from them has got past global routing yet.
 
 - **Lane partition: signed off.** Rebuilt by `make`, its whole sign-off run
   of 2026-12-24 reads SIGNOFF PASS, 27 checks, with the same figures as
@@ -55,10 +58,25 @@ commit 31c7142 on (`runs/top_rebuild_4.rst`).
   the lane-input hold misses and the shift misses gone; 185 slew pins
   (680 ps on the constant nets); clocks now fail on port register skew
   (92.2 ps against 58.8 ps, input stage 2) and clock slew on 7 pins; IR
-  reads 20.1% on VSS and 11.9% on VDD (at the sketch; VDD was within its
-  limit before, cause not found); DRC passes on the merged GDS (the
+  reads 20.1% on VSS and 11.9% on VDD (at the sketch: the check draws the
+  sketch's 168.6 mW at one node in the middle of each of its 16 supply pin
+  shapes, a tool limit listed in `signoff/pending`; `make ir-partition-feed`,
+  which spreads the partitions' power over their M6 to M7 vias, reads 7.28 mV
+  or 1.04% on VDD); DRC passes on the merged GDS (the
   router's last short lies against lane 0's obstruction only). `make
   layout-check-skew_partitioner`: everything passes but `rail_vias`.
+- **Top sources since that build** (`runs/top_rebuild_5.rst`): the lanes'
+  constant index bits are taken as 0 in the top (synthesis 22,698 cells, was
+  23,348), the partitions' grid halo is 0.27 um above and below (a probe of
+  the floorplan passes `rail_vias`), repair works with 20% slew and
+  capacitance margins, the port stages' gated branches are lined up, leaves
+  with dummy loads are split, the late search registers' data inputs get
+  35 ps of hold after the tree's repair, and cells at lane height move to the
+  channel of their pins. Five trees were built; global routing of each ran
+  into extra iterations. Probe routes traced the overflow to nets crossing a
+  lane (fixed by the cell moves) and then to three columns over the sketch
+  (465 gcells, one track short), which the earlier build without slew margins
+  did not meet. That is the next step.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
   worst core path is -48.67 ps (top to lane 3), hold -14.29 ps at FF inside
@@ -78,7 +96,14 @@ and must keep the sustained workload's port traces equal to the frozen
 RTL's cycle for cycle (`make compare-traces`, PASS for uniform and Zipf,
 24,381 cycles each, this session). One such change was made:
 simulation-only reset guards on three assertions (commit df06d8f), for the
-failing gate simulations; the synthesized netlists did not change. Figures
+failing gate simulations; the synthesized netlists did not change. A second
+change (commit 6b60d71), for the sign-off slew of 680 ps on the nets of the
+lanes' constant index bits (`runs/top_rebuild_4.rst`), makes the top take
+bits 5 and 4 of each lane's offer index and hot index as 0, since a lane's
+indices name one of its 16 hot-set entries. An assertion reports a lane that
+drives them (`make hot-index-probe` sees it fail on a forced index), and the
+sign-off bench and `make compare-traces` pass with it (uniform and Zipf,
+24,381 cycles each). Figures
 below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
@@ -93,7 +118,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
-| Size | about 115,000 cells | 151,160 from synthesis (sketch 77,644, lanes 12,542 each, top 23,348) | synthesis reports | over the estimate, not padded or cut |
+| Size | about 115,000 cells | 150,510 from synthesis (sketch 77,644, lanes 12,542 each, top 22,698) | synthesis reports (top at commit 6b60d71) | over the estimate, not padded or cut |
 | SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 8.2% | `make layout-check-LEVEL`, 2026-12-24 | met on every level |
 | Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `make layout-check-LEVEL`, 2026-12-24 | open on both |
 | Channels between partitions | at most 12 um | 10.8 um | `make layout-check` on the placed top | met |
@@ -102,7 +127,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, 2026-12-24 | met |
 | Core skew across the hierarchy | 100 ps | 247.6 ps at SS, 162.8 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
 | Lane-to-sketch skew | 50 ps | worst pair 154.6 ps at SS, 101.4 ps at FF, flat (rebuilt top) | `make flat-timing`, 2026-12-24 | open |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; rebuilt top VSS 20.1% (rails in the partitions' grid halo), VDD 11.9% at the sketch | sign-off runs of 2026-12-24 | met on both partitions, open at the top |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; rebuilt top VSS 20.1% (rails in the partitions' grid halo), VDD 11.9% at the sketch (the check's point load; `make ir-partition-feed`: 1.04%) | sign-off runs of 2026-12-24, `make ir-partition-feed` on the same top | met on both partitions, open at the top |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the placed netlists | `make scan-shift` | met after placement |
 | Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20 | "lane_partition_final_2", "sketch_partition_final_2" | met on both partitions |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
