@@ -1,18 +1,20 @@
 #!/bin/sh
-# Sees the top's hot-index assertion fail once on a bad input
-# (tests/cases/hot_index_probe_tb.sv forces lane 0's offer index to 17).
-# Passes only if the simulation reaches the bench's end and the assertion
-# reported the forced index.
+# Hot-index assertion probe
+
 set -u
 out=${1:-build/hot_index_probe}
 mkdir -p "$out"
 sources="rtl/lib/skew_partitioner_pkg.sv rtl/lib/bit_synchronizer.sv rtl/lib/clock_gate.sv
   rtl/lib/counter_bank_ram.sv rtl/lib/reset_synchronizer.sv $(ls rtl/sketch/*.sv rtl/lane/*.sv rtl/top/*.sv)
   macros/fakeregfile_64x64.v tests/models/ICGx1_ASAP7_75t_R.v tests/cases/hot_index_probe_tb.sv"
+# Compile the top with the forcing bench
+echo "hot_index_probe: compiling"
 if ! iverilog -g2012 -s hot_index_probe_tb -o "$out/probe.vvp" $sources > "$out/compile.log" 2>&1; then
   echo "hot_index_probe: FAIL compile error, see $out/compile.log"
   exit 1
 fi
+# Simulate and expect the assertion's report
+echo "hot_index_probe: simulating"
 if ! timeout 300 vvp -n "$out/probe.vvp" > "$out/simulation.log" 2>&1; then
   echo "hot_index_probe: FAIL simulator exit or time-out, see $out/simulation.log"
   exit 1

@@ -1,9 +1,4 @@
-// Probe of the top's hot-index assertion (make hot-index-probe)
-//
-// The top takes the bits of the lanes' offer index and hot index from
-// HOT_SLOT_BITS up as 0, and asserts in simulation that the lanes never
-// drive them. This bench forces lane 0's offer index to 17 with its offer
-// valid for one cycle after reset, so that the assertion must report it.
+// Hot-index assertion probe
 
 `timescale 1ns/1ps
 
@@ -140,6 +135,7 @@ module hot_index_probe_tb;
   always #0.588 core_clk = !core_clk;
   always #1.25 fabric_clk = !fabric_clk;
 
+  // Force an offer index beyond the hot set for one cycle
   initial begin
     repeat (8) @(posedge core_clk);
     core_rst_n = 1'b1;
