@@ -64,10 +64,12 @@ export SCAN_CHAINS = core_clk {16 17} fabric_clk {18}
 # Channel blockages and the lanes' broadcast buffers before global placement,
 # blockages removed before detailed placement
 export PLACE_DENSITY = 0.60
-# No slew or capacitance margin at repair_design
-# With margins of 20% the slew repair's buffers on the lanes' long nets to
-# the north strip stood in the channels beside the lanes, and their nets
-# joined the lanes' broadcast nets in the columns over the sketch, three of
-# which stayed one track short in global routing (runs/top_rebuild_5.rst).
+# Slew and capacitance margins of repair_design
+# After detailed routing the rebuilt top read about 150 pins between 320 and
+# 400 ps of slew at SS on long nets from the south strip to the north strip,
+# which the placement and global-route estimates had kept under 320 ps
+# (runs/top_rebuild_5.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/pre_global_place_top.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/pre_detail_place_top.tcl
