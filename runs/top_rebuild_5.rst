@@ -133,10 +133,17 @@ M7 derated by 5% over the sketch (region adjustment)   3,945 (M3 2,661, M5 824)
 =====================================================  =========================
 
 The region adjustment was committed, run and reverted. The rebuilt top of
-``top_rebuild_4.rst`` converged with the same broadcast structure but
-without the slew margins, so the next trial drops ``SLEW_MARGIN`` and
-``CAP_MARGIN`` or keeps the slew repair's buffers out of the channels, and
-looks into why the router reports M3 and M5 over the sketch.
+``top_rebuild_4.rst`` had converged without the slew margins, so a sixth
+build dropped them (commit 5f73ff7, reverted in e094e61). Its global route
+also stayed in extra iterations and took back clock rules, and its probe
+route read the same three columns, now on broadcast nets alone::
+
+  sixth build: 504 gcells; 465 vertical over the sketch (x 101, 199 and 308 um,
+               capacity 3 and usage 4), 24 horizontal in the north strip
+
+So the slew margins are not the cause. What differs from the converged
+build and reaches those columns is still open; the next trial starts there,
+and from why the router reports M3 and M5 over the sketch.
 
 Not run in this session on the new sources: detailed routing, the timing
 ECO, GDS, sign-off, flat timing and ``make layout-check`` of the top. The

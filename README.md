@@ -75,8 +75,10 @@ and no top built from them has got past global routing yet.
   channel of their pins. Five trees were built; global routing of each ran
   into extra iterations. Probe routes traced the overflow to nets crossing a
   lane (fixed by the cell moves) and then to three columns over the sketch
-  (465 gcells, one track short), which the earlier build without slew margins
-  did not meet. That is the next step.
+  above the channels west of lanes 1 to 3 (465 gcells, one track short, on
+  the lanes' broadcast nets). A sixth build without the slew margins met the
+  same columns, so what differs from the build that converged is still
+  open.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
   worst core path is -48.67 ps (top to lane 3), hold -14.29 ps at FF inside
@@ -84,10 +86,9 @@ and no top built from them has got past global routing yet.
   skew 247.6 ps at SS (limit 100 ps), lane to sketch 154.6 ps (limit 50 ps).
 - `make signoff` has not yet been run end to end in one session: the
   routes alone take over five hours here.
-- CI (`.ci/run`) passed at commit 3a46479 in a fresh clone with an empty
-  home folder in 29 minutes ("ci: 8 passed, 0 failed"), with the function
-  checks and both partitions' placements side by side and the top's
-  rebuild running beside it (45 minutes before, sequential).
+- CI (`.ci/run`) passed at commit ca8e7f6 in a fresh clone with an empty
+  home folder in 28 minutes ("ci: 9 passed, 0 failed"), with the hot-index
+  probe among the function checks.
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
@@ -175,7 +176,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 29 minutes on 15 cores from an empty build folder in a fresh clone at commit 3a46479, beside the top's rebuild): bench checks, both partitions through placement with the sketch's floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 28 minutes on 15 cores from an empty build folder in a fresh clone at commit ca8e7f6, beside the top's global route): bench checks, both partitions through placement with the sketch's floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
