@@ -141,9 +141,21 @@ route read the same three columns, now on broadcast nets alone::
   sixth build: 504 gcells; 465 vertical over the sketch (x 101, 199 and 308 um,
                capacity 3 and usage 4), 24 horizontal in the north strip
 
-So the slew margins are not the cause. What differs from the converged
-build and reaches those columns is still open; the next trial starts there,
-and from why the router reports M3 and M5 over the sketch.
+So the slew margins are not the cause. The same probe on the routed
+database of ``top_rebuild_4.rst``, whose own global route had converged
+(wires removed, its cells as they stand after its repairs), reads::
+
+  rebuilt top of top_rebuild_4.rst: 543 gcells; 310 vertical over the sketch in two
+               columns (x 101 and 199 um, capacity 3 and usage 4, broadcast nets),
+               230 horizontal over the sketch at capacity 0
+
+So a probe of three iterations does not tell whether those columns clear in
+the flow's thirty; only the nets over a lane at capacity 0 stood in every
+probe of a build that did not converge. What keeps the fifth and sixth
+builds from converging is not known. The next trial should keep the
+router's congestion report at the end of its first thirty extra iterations,
+before it takes back any rule, and look into why the router reports M3 and
+M5 over the sketch.
 
 Not run in this session on the new sources: detailed routing, the timing
 ECO, GDS, sign-off, flat timing and ``make layout-check`` of the top. The

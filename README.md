@@ -77,8 +77,9 @@ and no top built from them has got past global routing yet.
   lane (fixed by the cell moves) and then to three columns over the sketch
   above the channels west of lanes 1 to 3 (465 gcells, one track short, on
   the lanes' broadcast nets). A sixth build without the slew margins met the
-  same columns, so what differs from the build that converged is still
-  open.
+  same columns, and the same probe on the earlier build, which converged,
+  reads two of them too, so what keeps these builds from converging is not
+  known yet.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
   worst core path is -48.67 ps (top to lane 3), hold -14.29 ps at FF inside
