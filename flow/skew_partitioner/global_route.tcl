@@ -16,4 +16,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # horizontal layers keep more of their tracks.
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.10
+# On the top's fifth and sixth builds the router's own congestion reports
+# after 10 and 15 extra iterations held only the north strip's east end
+# (x 255 to 287 um): about 90 gcells one horizontal track short at 22 to 25
+# tracks (runs/top_rebuild_5.rst). M2 keeps more of its tracks there.
+set_global_routing_layer_adjustment M2 0.18
 set_global_routing_layer_adjustment M8 1.0
