@@ -53,3 +53,4 @@ skew_partitioner_detailed_route_3,skew_partitioner,detailed route and ECO from m
 skew_partitioner_detailed_route_4,skew_partitioner,detailed route and ECO from make on the routed partition views (1 violation left; 2 h 06 min at 8 threads; 21.1 GB),-65.5 (OpenRCX; functional),not read,-28.8 (scan enable free),0,1,not read
 skew_partitioner_global_route_5,skew_partitioner,global route of the fifth tree of runs/top_rebuild_5.rst from make (stopped in extra iterations; probe route with the rules cleared),not read,not read,not read,513 gcells (probe),not run,not read
 skew_partitioner_global_route_6,skew_partitioner,global route of the sixth build of runs/top_rebuild_5.rst without slew margins from make (stopped in extra iterations; probe route with the rules cleared),not read,not read,not read,504 gcells (probe),not run,not read
+skew_partitioner_global_route_7,skew_partitioner,global route of the seventh build of runs/top_rebuild_5.rst with M2 derated by 18% from make (stopped in its second round of extra iterations),not read,not read,not read,27 gcells (router report after 20 iterations of the second round),not run,not read

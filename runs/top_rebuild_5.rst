@@ -150,12 +150,32 @@ database of ``top_rebuild_4.rst``, whose own global route had converged
                230 horizontal over the sketch at capacity 0
 
 So a probe of three iterations does not tell whether those columns clear in
-the flow's thirty; only the nets over a lane at capacity 0 stood in every
-probe of a build that did not converge. What keeps the fifth and sixth
-builds from converging is not known. The next trial should keep the
-router's congestion report at the end of its first thirty extra iterations,
-before it takes back any rule, and look into why the router reports M3 and
-M5 over the sketch.
+the flow's thirty. The flow's own global route writes a congestion report
+every five extra iterations (``congestion-N.rpt`` in the stage's reports);
+those of the sixth build after 10 and 15 iterations hold no gcell over the
+sketch or the lanes, only the north strip's east end::
+
+  congestion-10.rpt: 80 gcells; 128 horizontal and 390 vertical overflow in the north strip
+  congestion-15.rpt: 89 gcells; 125 horizontal in the north strip, x 254.8 to 287.3 um,
+                     y 160.7 to 183.0 um, capacity 22 to 25 and usage one more;
+                     nets from the hot-set table, the register bank's splitter clocks
+                     and the north strip's clock leaves
+
+A seventh build (commit 3da0ed7) derates M2 by 18%
+instead of 25% in global routing, for one more horizontal track there. It
+halved the overflow but did not clear it; it was stopped to close the
+session, during its second round of extra iterations after taking back one
+clock rule::
+
+  congestion-5.rpt:  23 gcells in the north strip, x 260.5 to 278.2 um
+  congestion-25.rpt: 47 gcells (52 overflow) in the north strip, x 254.8 to 282.2 um
+  second round, congestion-20.rpt: 27 gcells in the north strip
+
+The next trial gives the north strip's east end more horizontal room (the
+north strip's utilization, or the spread of the hot-set table's cells there)
+or fewer clock nets with non-default rules through it; the tree now splits
+19 leaves against 7, and the splitter clocks of the register bank are the
+rules the router takes back first.
 
 Not run in this session on the new sources: detailed routing, the timing
 ECO, GDS, sign-off, flat timing and ``make layout-check`` of the top. The

@@ -72,14 +72,17 @@ and no top built from them has got past global routing yet.
   capacitance margins, the port stages' gated branches are lined up, leaves
   with dummy loads are split, the late search registers' data inputs get
   35 ps of hold after the tree's repair, and cells at lane height move to the
-  channel of their pins. Five trees were built; global routing of each ran
+  channel of their pins. Seven trees were built; global routing of each ran
   into extra iterations. Probe routes traced the overflow to nets crossing a
   lane (fixed by the cell moves) and then to three columns over the sketch
   above the channels west of lanes 1 to 3 (465 gcells, one track short, on
   the lanes' broadcast nets). A sixth build without the slew margins met the
   same columns, and the same probe on the earlier build, which converged,
-  reads two of them too, so what keeps these builds from converging is not
-  known yet.
+  reads two of them too. The router's own congestion reports of the sixth
+  build hold only the north strip's east end (about 90 gcells one
+  horizontal track short); a seventh build with M2 derated by 18% instead of
+  25% halved that but did not clear it, and was stopped to close the
+  session.
 - **Flat timing (`make flat-timing`) on the rebuilt top** fails: the accept
   loop meets setup by +210.0 ps and the bank loop by +26.8 ps at SS, but the
   worst core path is -48.67 ps (top to lane 3), hold -14.29 ps at FF inside
