@@ -164,8 +164,8 @@ sketch or the lanes, only the north strip's east end::
 A seventh build (commit 3da0ed7) derates M2 by 18%
 instead of 25% in global routing, for one more horizontal track there. It
 halved the overflow but did not clear it; it was stopped to close the
-session, during its second round of extra iterations after taking back one
-clock rule::
+session at 04:56, in its fourth round of extra iterations, after taking back
+three clock rules (splitter clocks 15 and 9 of the register bank)::
 
   congestion-5.rpt:  23 gcells in the north strip, x 260.5 to 278.2 um
   congestion-25.rpt: 47 gcells (52 overflow) in the north strip, x 254.8 to 282.2 um
