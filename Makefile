@@ -148,7 +148,8 @@ build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
 build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 	cp build/$(1)/cts.odb $(call BACKEND_RESULTS,$(1))/4_cts.odb
 	cp build/$(1)/cts.sdc $(call BACKEND_RESULTS,$(1))/4_cts.sdc
-	$(call BACKEND,$(1)) do-grt $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=flow/$(1)/global_route.tcl)
+	$(call BACKEND,$(1)) do-grt $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=flow/$(1)/global_route.tcl) \
+		$(if $(wildcard flow/$(1)/global_route_repair.tcl),POST_GLOBAL_ROUTE_TCL=flow/$(1)/global_route_repair.tcl)
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_1_grt.sdc build/$(1)/grt.sdc
 

@@ -61,7 +61,17 @@ dict for {rule nets} $branch_rules {
     incr kept_nets [llength $nets]
   }
 }
-puts "Gated branch clock nets with default spacing: $cleared_nets; clock nets that keep the tree's rule: $kept_nets"
-if {$cleared_nets == 0} {
-  utl::error FLW 951 "No gated branch clock net found with a non-default rule"
+# The timing ECO sources this file again on the routed database, where the
+# rules are already cleared; a design without any clock gate output is an
+# error either way.
+set gate_outputs 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    incr gate_outputs
+  }
+}
+puts "Gated branch clock nets set to default spacing: $cleared_nets; clock nets that keep the tree's rule: $kept_nets; clock gate outputs: $gate_outputs"
+if {$gate_outputs == 0} {
+  utl::error FLW 951 "No clock gate output found"
 }
