@@ -23,6 +23,10 @@ if ! grep -q "hot_index_probe: end of bench" "$out/simulation.log"; then
   echo "hot_index_probe: FAIL the bench did not reach its end"
   exit 1
 fi
+if grep -q "offers index 45" "$out/simulation.log"; then
+  echo "hot_index_probe: FAIL the assertion reported an index without a hit"
+  exit 1
+fi
 if ! grep -q "lane 0 offers index 17, beyond the hot set" "$out/simulation.log"; then
   echo "hot_index_probe: FAIL the assertion did not report the forced index"
   exit 1

@@ -162,13 +162,30 @@ module skew_partitioner
   end
 
 `ifndef SYNTHESIS
+  // An index names an entry only with a hit (offer_hit) or a hot tuple
+  // (out_hot): otherwise it is left over and may hold any value. A gate-level
+  // simulation starts every register at a random value, so the checks start
+  // once the core reset input has been held low for three cycles, longer
+  // than the reset synchronizer.
+  logic [1:0] index_reset_cycles = '0;
+  logic       index_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (index_reset_cycles != 2'd3) begin
+        index_reset_cycles <= index_reset_cycles + 2'd1;
+      end else begin
+        index_reset_seen <= 1'b1;
+      end
+    end else begin
+      index_reset_cycles <= '0;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (core_reset_n && offer_valid[lane]) begin
+      if (index_reset_seen && core_reset_n && offer_valid[lane] && offer_hit[lane]) begin
         assert (lane_offer_index[lane] >> HOT_SLOT_BITS == '0)
           else $error("lane %0d offers index %0d, beyond the hot set", lane, lane_offer_index[lane]);
       end
-      if (core_reset_n && lane_out_valid[lane]) begin
+      if (index_reset_seen && core_reset_n && lane_out_valid[lane] && lane_out_hot[lane]) begin
         assert (lane_out_hot_index[lane] >> HOT_SLOT_BITS == '0)
           else $error("lane %0d returns hot index %0d, beyond the hot set", lane, lane_out_hot_index[lane]);
       end

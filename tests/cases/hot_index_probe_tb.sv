@@ -135,18 +135,25 @@ module hot_index_probe_tb;
   always #0.588 core_clk = !core_clk;
   always #1.25 fabric_clk = !fabric_clk;
 
-  // Force an offer index beyond the hot set for one cycle
+  // Force offers for one cycle each: an index beyond the hot set without a
+  // hit (a left-over index, which the check must pass over), then with a hit
   initial begin
     repeat (8) @(posedge core_clk);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
     @(negedge core_clk);
+    force u_dut.lane_offer_index = {4{6'd45}};
+    force u_dut.offer_valid = 4'b0010;
+    force u_dut.offer_hit = 4'b0000;
+    @(negedge core_clk);
     force u_dut.lane_offer_index = {4{6'd17}};
     force u_dut.offer_valid = 4'b0001;
+    force u_dut.offer_hit = 4'b0001;
     @(negedge core_clk);
     release u_dut.lane_offer_index;
     release u_dut.offer_valid;
+    release u_dut.offer_hit;
     repeat (4) @(posedge core_clk);
     $display("hot_index_probe: end of bench");
     $finish;
