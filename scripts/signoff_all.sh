@@ -4,6 +4,8 @@
 set -u
 out=${SIGNOFF_OUT:-build/signoff_all}
 jobs=${SIGNOFF_JOBS:-4}
+# With SIGNOFF_RECORD=1 each level's figures go to runs/signoff.csv
+record_flag=${SIGNOFF_RECORD:+--record}
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -41,7 +43,7 @@ done
 # Run the sign-off command on each level
 for level in lane_partition sketch_partition skew_partitioner; do
   echo "signoff_all: signoff $level"
-  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" > "$out/signoff_$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "$jobs" $record_flag --out "$out/$level" > "$out/signoff_$level.log" 2>&1
   verdict=$(grep -E '^SIGNOFF ' "$out/signoff_$level.log" | tail -1)
   case $verdict in
     "SIGNOFF PASS"*) record "signoff_$level" PASS "$verdict" ;;
