@@ -54,3 +54,7 @@ skew_partitioner_detailed_route_4,skew_partitioner,detailed route and ECO from m
 skew_partitioner_global_route_5,skew_partitioner,global route of the fifth tree of runs/top_rebuild_5.rst from make (stopped in extra iterations; probe route with the rules cleared),not read,not read,not read,513 gcells (probe),not run,not read
 skew_partitioner_global_route_6,skew_partitioner,global route of the sixth build of runs/top_rebuild_5.rst without slew margins from make (stopped in extra iterations; probe route with the rules cleared),not read,not read,not read,504 gcells (probe),not run,not read
 skew_partitioner_global_route_7,skew_partitioner,global route of the seventh build of runs/top_rebuild_5.rst with M2 derated by 18% from make (stopped in its second round of extra iterations),not read,not read,not read,27 gcells (router report after 20 iterations of the second round),not run,not read
+skew_partitioner_global_route_8,skew_partitioner,global route of the seventh tree with the gated branches' clock nets at default spacing from make (commit 3719bd6; probe at SS func and FF func on the database),-4.0 (probe SS),-7.5 (probe SS),-17.2 (probe FF),0,not run,56613
+skew_partitioner_detailed_route_5,skew_partitioner,detailed route of global_route_8 from make (42 min at 8 threads; 0 violations); the timing ECO stopped on the global-route hook and the build was set aside for the staging move,not read,not read,not read,0,0,not read
+skew_partitioner_global_route_9,skew_partitioner,global route with the edge staging registers moved south and the hold straggler hook (trial worktree from the same synthesis; then from make at commit cc24435 with the same result; probe at SS func before the hook),-0.19 (probe SS),-0.19 (probe SS),-23.3 (probe SS; +10.0 after the hook with both corners),0,not run,not read
+skew_partitioner_detailed_route_6,skew_partitioner,detailed route and ECO from make at commit cc24435 (43 min 26 s at 8 threads; 17.4 GB; 1 violation left against lane 3's obstruction on M6; no ECO swap kept),-43.6 (OpenRCX; functional),not read,-32.1 (OpenRCX; scan enable free),0,1,not read

@@ -82,3 +82,65 @@ the south strip at its own x before detailed placement, and with it every
 cell north of the sketch whose other pins all lie south of the sketch. On
 the seventh build's placement database before legalization it moves 16
 registers and 2 other cells.
+
+Trial of the move (worktree and build folder of its own, from the same
+synthesis database; same thread count)::
+
+                                   seventh tree           with the move
+  delay buffers of the tree        105 (2 + 103)          75 (2 + 73)
+  hold buffers at the tree         803 (+0.9% area)       5,850 (+0.8% area)
+  late-register hold buffers       99                     96
+  port register groups             26 delay buffers       14 delay buffers
+  global route                     0 overflow             0 overflow, 421,640 um
+  repair at global route           setup -17.8 ps         setup +0.04 ps (flow constraints)
+                                   hold -18.6 ps (1)      hold -23.3 ps (2, within the margin of 10 ps)
+
+Register clock arrivals at SS with placement parasitics (an sta probe of
+each tree database, clock wires on M5)::
+
+                          seventh tree            with the move
+  all top registers       mean 625.3 ps           mean 578.1 ps
+  u_register_bank         598.5 to 677.5 ps       558.3 to 590.6 ps
+  u_hot_set_table         582.3 to 737.4 ps       529.1 to 695.5 ps
+  u_input_stage*          606.4 to 652.6 ps       569.5 to 617.4 ps
+  u_output_stage*         604.9 to 641.2 ps       569.6 to 606.3 ps
+  lane clock pins         401.7 to 416.1 ps       354.4 to 368.4 ps
+  sketch clock pin        171.2 ps                123.9 ps
+
+The global-route database of the trial at SS and FF, one corner loaded each
+(probe as above)::
+
+  func SS:  setup -0.19 ps on 1 endpoint (entry_valid to a key clock gate's enable)
+            hold -23.3 ps on 2 endpoints (write_candidate_key to g_key[*].key_register SI)
+  func FF:  setup met; hold -0.07 ps on 1 endpoint (the same scan input)
+  shift SS: met (setup, hold +32.4 ps); shift FF: met (hold +10.1 ps)
+
+The two scan inputs are the stragglers that the stock repair left
+(``RSZ-0064``). ``flow/skew_partitioner/global_route_repair.tcl``, a new
+hook after the top's global route, gives each data or scan input under the
+hold margin a delay buffer at its pin when its setup slack is over 50 ps.
+Run by hand on the trial's database at SS: 2 buffers in one round, hold
++10.5 ps, setup unchanged (-0.19 ps).
+
+Reset guard of the hot-index check
+----------------------------------
+
+A whole sign-off run of the sketch under signoff 1.6d (2026-12-25, before
+the change below) failed only its gate simulation, 0 of 24: the top's check
+of commit 6b60d71 reported ``lane 1 offers index 45, beyond the hot set`` at
+1 ns, from registers that start at random values before the bench's reset.
+An index names an entry only with a hit or a hot tuple (Skew partitioner
+interface, "Hot flag and hot index"); otherwise it is a left-over value. The check now starts
+once ``core_rst_n`` has been low for three cycles and looks only at offers
+with ``offer_hit`` and outputs with ``out_hot`` (commit cc24435, simulation
+only). After it::
+
+  signoff --only gatesim (sketch):   PASS 24 of 24 items, 423 s
+  make compare-traces:               PASS, uniform and zipf, 24,381 cycles each
+  make hot-index-probe:              PASS (index 45 without a hit unreported,
+                                     index 17 with a hit reported)
+  top synthesis:                     synth.odb byte-identical; the netlist text differs
+                                     only in source line attributes
+
+The top was then rebuilt from synthesis by ``make final-skew_partitioner``,
+since its synthesis inputs had changed.

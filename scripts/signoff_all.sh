@@ -55,7 +55,7 @@ done
 step xcheck make xcheck XCHECK_OUT="$out/xcheck"
 step scan_shift python3 scripts/scan_shift.py lane_partition sketch_partition skew_partitioner \
   --stage final --out "$out/scan_shift"
-step layout_check make layout-check
+step layout_check make -k layout-check
 step layout_check_selftest make layout-check-selftest
 step flat_timing make flat-timing FLAT_TIMING_OUT="$out/flat_timing"
 step compare_traces make compare-traces COMPARE_TRACES_OUT="$out/compare_traces"

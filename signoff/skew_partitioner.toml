@@ -91,11 +91,12 @@ scheme = "qualified"
 from = ["u_register_bank.read_data", "u_register_bank.response_executed"]
 reason = "Read data and response status, written at the edge that changes the acknowledge toggle and kept until the next request. The slave takes them once the toggle has passed u_acknowledge_sync and acknowledge_seen, at least three fabric_clk periods later, and the SDC bounds their path to one core_clk period."
 
-# Unused hot-set index bits of the lanes
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.offer_index[4]", "u_lane*.offer_index[5]", "u_lane*.out_hot_index[4]", "u_lane*.out_hot_index[5]"]
-reason = "Tied low inside the lane partition, whose Liberty gives these pins function 0 and no clock arc. With 16 hot-set entries only index bits 3 to 0 are used, and the top leaves these pins open and takes the bits as 0 (an assertion in the top checks them in simulation)."
+# Unused bits of the outputs' hot-set index
+[[allow]]
+what = "constant_output"
+names = ["out0_hot_index[4]", "out0_hot_index[5]", "out1_hot_index[4]", "out1_hot_index[5]",
+         "out2_hot_index[4]", "out2_hot_index[5]", "out3_hot_index[4]", "out3_hot_index[5]"]
+reason = "The hot index names one of the 16 hot-set entries, so bits 5 and 4 are 0; the port is 6 bits wide for a hot set of up to 48 entries (Skew partitioner interface, 'Hot flag and hot index'). The top takes those bits as 0 rather than from the lanes, whose pins are constant without a timing arc (an assertion in the top checks the lanes in simulation)."
 
 [[allow]]
 what = "unread_input"
