@@ -144,3 +144,90 @@ only). After it::
 
 The top was then rebuilt from synthesis by ``make final-skew_partitioner``,
 since its synthesis inputs had changed.
+
+Build from make and sign-off
+----------------------------
+
+``make final-skew_partitioner`` from synthesis at commit cc24435 (global
+route with the straggler hook: 4 buffers with both corners loaded, hold
++10.01 ps and setup -0.19 ps at the end of the stage; detailed route
+43 min 26 s at 8 threads, 17.4 GB, one marker left against lane 3's
+obstruction on M6 after 64 passes; the timing ECO read setup -43.6 ps and
+hold -32.1 ps with OpenRCX and kept no swap). ``make signoff`` then ran on
+the build folder with every stage up to date (``SIGNOFF_JOBS=12
+SIGNOFF_RECORD=1``; ``build/signoff_all/summary.txt``)::
+
+  lane_partition     SIGNOFF PASS, 26 checks
+  sketch_partition   SIGNOFF OPEN, 26 passed; open: clocks (as on 2026-12-24)
+  skew_partitioner   SIGNOFF FAIL, 21 passed; failed: structure, crossings, routing, ir;
+                     open: slack, clocks, electrical, levels
+
+  top slack          setup -43.7 ps at SS, 26 endpoints (least_estimate to search_candidate_key)
+                     hold -21.6 ps SS, -10.9 ps TT, -11.0 ps FF on 27, 9 and 8 scan inputs
+  top clocks         port register skew 65.5 ps (limit 58.8 ps) on 1 of 1,211; clock slew passes
+  top electrical     2 slew pins at SS, worst 367.3 ps (limit 320 ps)
+  top routing        1 M6 spacing marker, net12971 against u_lane3's obstruction
+  top ir             VDD 11.91%, VSS 9.64%, both at u_sketch (195.048 um): the check's point
+                     load of the sketch's 168.6 mW
+  top structure      8 constant outputs, out*_hot_index[5:4], not listed
+  top crossings      the static entry for the lanes' constant index pins matched nothing
+  own checks         xcheck, scan_shift (final netlists of all levels), layout_check_selftest,
+                     compare_traces, hot_index_probe, ir_partition_feed_selftest pass;
+                     layout_check stopped at the sketch's utilization (59.1%) before the top;
+                     flat_timing fails (below); ir_partition_feed did not run (below)
+
+The structure and crossings failures were configuration: the top's
+``out*_hot_index[5:4]`` are constant since commit 6b60d71, and the crossing
+entry named lane pins that the top no longer reads. With an allowance for
+the eight outputs and the entry removed, ``signoff --only
+structure,crossings`` on the same build passes both (7 of 7, 10 of 10).
+``make layout-check`` now runs every level with ``-k``; on its own, ``make
+layout-check-skew_partitioner`` passes every check (SLVT 6.3%, channels
+10.776 to 10.800 um, pin order, layers, ``rail_vias`` 5.4 um).
+
+``make flat-timing`` (same run)::
+
+  slow: setup -43.66 ps (as at the top), hold -21.6 ps (scan input, as at the top)
+        core skew 199.8 ps (limit 100 ps; 247.6 ps on the build of 2026-12-24)
+        lane to sketch 161.7 ps (limit 50 ps)
+        accept loop +210.42 ps into u_lane0; bank loop +26.83 ps from the read data
+        fabric_clk setup +774.0 ps, hold +36.1 ps
+  fast: hold -11.07 ps, u_lane0/u_collector.offer_estimate[1] to select_estimate[1]
+        core skew 129.2 ps, lane to sketch 112.9 ps
+
+The ir check's VDD figure: a run of the ir check alone on the build of
+2026-12-24 under signoff 1.6d had read 0.52%, and the 'tool:' row was
+removed on that basis (commit 3719bd6). That run's grid log reads 7.6 mW of
+power in all, against 197.5 mW here: the partitions' power had been left
+out of it. A run of the ir check alone on this build reads 11.91% again, so
+the row stands again.
+
+A hold ECO on the routed top, tried and set aside
+-------------------------------------------------
+
+A top-only ECO step after the threshold voltage ECO was tried in the
+build folder: an analysis session on the ECO's extracted parasitics (both
+corners, scan enable released) listed every scan input under 15 ps of hold
+(1,055, and 1,002 other endpoints under 15 ps but above 0), and an apply
+session on the database read afresh put 1,088 BUFx2 delay buffers in front
+of them with every other cell locked, destroyed the wires of 1,056 nets
+(and of net12971), and ran the incremental global route and the detailed
+router. The router's first pass left 2,397 markers, its second 443, and in
+its third it stopped with ``DRT-1231`` (``u_hot_set_table.write_slot_estimate[7]``
+SE has no access point), a net that the ECO had not touched, after 36
+minutes. The step was taken out of the sources, and the top's ECO and GDS
+stages were run again by ``make`` from the committed files. Next: a margin
+that lists only the scan inputs that miss (27 at SS), and the wires of the
+nets at the new buffers' neighbours destroyed as well before routing.
+The rerun of the ECO and GDS stages gave a ``final.odb``, ``final.v`` and
+``eco.odb`` byte-identical to those that were signed off (sha256); the new
+``final.spef`` and ``final.gds`` differ from them, and both carry a date
+stamp in their headers (not compared further).
+
+``make ir-partition-feed`` (on this build, with the cell power of the
+sign-off run's power check; run by hand after the restored stages, since
+the ``make signoff`` step had stopped on the ECO step then in the sources)::
+
+  VDD  PASS  worst 7.32 mV (1.045%) at u_sketch at 380.72, 122.94 um, limit 2.0%
+  VSS  PASS  worst 7.73 mV (1.105%) at u_sketch at 380.08, 122.55 um, limit 2.0%
+  VSS  top cells  4.04 mV (0.577%) at wire12984
