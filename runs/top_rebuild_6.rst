@@ -231,3 +231,9 @@ the ``make signoff`` step had stopped on the ECO step then in the sources)::
   VDD  PASS  worst 7.32 mV (1.045%) at u_sketch at 380.72, 122.94 um, limit 2.0%
   VSS  PASS  worst 7.73 mV (1.105%) at u_sketch at 380.08, 122.55 um, limit 2.0%
   VSS  top cells  4.04 mV (0.577%) at wire12984
+
+The two slew pins are long nets along the north strip with small drivers
+(an odb query of the final database): ``net5667`` runs 105 um from
+``place5671`` (BUFx2) at x 323 um to ``_36382_`` at x 218 um, and
+``u_register_bank.command_data[17]`` 93 um from ``_36425_`` (INVx2) at
+x 222 um to ``place5437`` at x 315 um.
