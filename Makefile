@@ -125,6 +125,8 @@ BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
 FINAL_SCRIPTS := flow/scripts/upper_layer_rc.tcl
+# A level may decide its timing ECO with a script of its own
+ECO_TIMING = $(firstword $(wildcard flow/$(1)/eco_timing.tcl) flow/backend/eco_timing.tcl)
 CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_lane.tcl flow/backend/post_cts_lane.tcl
 CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
 	flow/backend/post_cts_sketch.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl
@@ -156,7 +158,8 @@ build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 build/$(1)/route.hash: build/$(1)/grt.hash $(wildcard flow/$(1)/detail_route.tcl) FORCE
 	$$(hash_inputs)
 
-build/$(1)/eco.hash: build/$(1)/route.hash flow/backend/eco_timing.tcl flow/backend/eco_apply.tcl FORCE
+build/$(1)/eco.hash: build/$(1)/route.hash $(call ECO_TIMING,$(1)) flow/backend/eco_apply.tcl \
+		$(wildcard flow/$(1)/eco_route.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
@@ -176,9 +179,11 @@ build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	cp build/$(1)/route.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
 	cp build/$(1)/route.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
 	rm -f $(call BACKEND_RESULTS,$(1))/5_eco.odb $(call BACKEND_RESULTS,$(1))/5_eco.sdc
-	rm -f $(call BACKEND_RESULTS,$(1))/5_eco_swaps.txt
-	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(call BACKEND_RESULTS,$(1))/5_eco_swaps.txt $(call BACKEND_RESULTS,$(1))/5_eco_resize.txt
+	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call ECO_TIMING,$(1)) RUN_LOG_NAME_STEM=5_4_eco
 	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(if $(wildcard flow/$(1)/eco_route.tcl),$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_route)
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.sdc build/$(1)/eco.sdc
 
