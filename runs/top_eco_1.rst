@@ -1,0 +1,103 @@
+Top ECO 1: timing swaps on correct parasitics and a routing ECO
+===============================================================
+
+The top's detail-routed database of ``top_rebuild_6.rst`` (commit cc24435)
+took no swap from the shared timing ECO, and its sign-off failed on setup
+(-43.7 ps on 26 endpoints), hold (-21.6 ps at SS on 27 scan inputs behind
+clock gates), one port register (65.5 ps against 58.8 ps), two slew pins
+and one router marker. The top now has its own decision script
+(``flow/skew_partitioner/eco_timing.tcl``) and a routing ECO
+(``flow/skew_partitioner/eco_route.tcl``); the partitions keep the shared
+script. Trials ran on copies of ``route.odb`` in a scratch folder, each
+finished by the flow's ``do-finish do-gds`` and measured by
+``signoff run --only timing,clocks,electrical`` in a work tree.
+
+Causes
+------
+
+The ECO's timing view was wrong. The clock hooks name a delay buffer and
+its output net alike (54 nets: the partition feeds, the root delay chain,
+the port group delays). The SPEF that the ECO writes after extraction and
+reads back then maps both to one name, and the reader drops those nets'
+parasitics with ``STA-1652`` warnings::
+
+  [WARNING STA-1652] 5_eco_before.spef line 136871, pin clock_feed_root:16 not found.
+
+A probe at SS with one corner loaded read the launch clock of lane 3 at
+235.0 ps where sign-off reads 324.8 ps, so the path from ``u_lane3`` to
+``select_refresh[3]`` showed +65.4 ps of setup where sign-off read -4.2 ps.
+``eco_apply.tcl`` already renamed those nets, but only on the database it
+writes. The top's script now renames them before extraction.
+
+The shared script also took cells of the launching clock path as setup
+candidates (on the sketch it swapped five leaf buffers to SLVT), and it
+looked up instances by their timing names, which misses every instance
+whose name holds a bus index (``g_key\[2\]``). On the top its only round of
+209 swaps was taken back whole for hold.
+
+The hold misses were all behind clock gates. The register bank's and the
+hot-set table's gates are ICGx1 RVT cells, each driving a wire to its
+branch: in the worst hold path at SS, ``g_key[2].u_key_gate`` took 150.3 ps
+with an output slew of 296 ps, and ``key_register[2]`` captured 137 ps after
+its neighbour in the scan chain (``write_candidate_key[28]``) launched. The
+late port register sat behind ``g_splitter[6]``'s gate (116.7 ps in the gate
+and 80.3 ps in the first branch buffer, in a probe of trial 2).
+
+Fix
+---
+
+``flow/skew_partitioner/eco_timing.tcl`` decides, in order:
+
+===============================  ================================================
+Step                             Swaps
+===============================  ================================================
+Setup                            data path cells to a faster flavour, rounds
+Late registers' delay chains     to a slower flavour where their setup gains
+Clock gates                      to a faster flavour where hold TNS falls, or
+                                 setup at the gate gains, at no cost to the other
+Late port registers              their gates to a faster flavour while the worst
+                                 deviation falls (limit 45 ps in this view)
+Hold                             data path cells with 40 ps of setup to spare,
+                                 the launching register included, slower
+Slew                             the driver to the fastest flavour; drivers
+                                 still over are listed for a stronger cell
+===============================  ================================================
+
+``flow/skew_partitioner/eco_route.tcl`` gives the listed drivers a cell of
+twice the drive (BUFx2 to BUFx4f), places them with every other cell locked,
+and routes again their nets and the nets of the router's markers. A marker
+against a partition's obstruction gets a routing obstruction of its own,
+0.3 um around it: routed again without one, net12971 took the same M6 track
+beside lane 3 and the marker came back.
+
+Trials
+------
+
+Sign-off on the finished trial databases (functional and shift modes, SS,
+TT and FF):
+
+========================  ==========  ==========  ==========  ==========
+Figure                    As built    Trial 2     Trial 3     Trial 5
+========================  ==========  ==========  ==========  ==========
+Nets renamed first        no          no          no          yes
+Port register step        no          no          yes         yes
+Swaps                     0           497         506         499
+Worst setup, ps           -43.7       -4.2        -4.2        -3.1
+Setup endpoints missing   26          2           2           1
+Worst hold, ps            -21.6       +3.1        +3.1        +3.1
+Port register skew, ps    65.5        67.9        passes      passes
+Slew pins over 320 ps     2           1           1           1
+ECO's own final view      setup -43.6 setup -3.1  setup -3.1  setup -3.1
+                          hold -32.1  hold -19.5  hold -19.5  hold +3.1
+========================  ==========  ==========  ==========  ==========
+
+Trial 5's ECO view equals sign-off's worst setup and hold to the tenth of a
+picosecond. Its last setup miss was the gating check of
+``g_key[12].u_key_gate`` (launch from ``entry_valid[3]``, every cell on the
+path already SLVT), which the gate step had passed over because it gained
+no hold; the step now also takes a gate that gains setup at no hold cost.
+
+A routing trial on trial 3's database (BUFx4f for ``place5671``, net12971
+routed again without an obstruction) ran 32 min 48 s at eight threads with
+a peak of 19.0 GB. Sign-off then passed every slew item, and the M6 marker
+came back at (384.079, 31.760) um.
