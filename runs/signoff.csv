@@ -32,16 +32,16 @@ sketch_partition,wire_length_um,829339
 skew_partitioner,bench_latency_cycles,7
 skew_partitioner,bench_tuples_per_cycle_uniform,3.808
 skew_partitioner,bench_tuples_per_cycle_zipf,3.749
-skew_partitioner,cell_area_um2,4256.03
+skew_partitioner,cell_area_um2,4256.08
 skew_partitioner,core_area_um2,70387.1
 skew_partitioner,die_area_um2,71621.6
 skew_partitioner,excepted_endpoints,639
 skew_partitioner,exceptions,18
-skew_partitioner,hold_slack_ns,-0.021603
+skew_partitioner,hold_slack_ns,0.002646
 skew_partitioner,max_delays_ns,13.602
 skew_partitioner,period_ns,1.176
-skew_partitioner,power_mw,197.467
-skew_partitioner,setup_slack_ns,-0.043659
+skew_partitioner,power_mw,197.468
+skew_partitioner,setup_slack_ns,0.011965
 skew_partitioner,synth_cells,22693
 skew_partitioner,timed_endpoints,21345
-skew_partitioner,wire_length_um,365037
+skew_partitioner,wire_length_um,364976

@@ -101,3 +101,50 @@ A routing trial on trial 3's database (BUFx4f for ``place5671``, net12971
 routed again without an obstruction) ran 32 min 48 s at eight threads with
 a peak of 19.0 GB. Sign-off then passed every slew item, and the M6 marker
 came back at (384.079, 31.760) um.
+
+Build and sign-off
+------------------
+
+``make final-skew_partitioner`` at commit 1118864 ran the top's ECO and GDS
+stages alone (the partitions and the top's earlier stages were up to date).
+The decision session took 15 min and ended::
+
+  ECO: 501 threshold voltage swaps in all
+  ECO after: worst setup 12.1 ps (functional), worst hold 3.1 ps and hold TNS 0.0 ps (scan enable free), 1 slew and 0 capacitance violations
+
+The gate step took 24 clock gates from RVT (23 to LVT; ``g_splitter[6]``'s
+to SLVT through the port register step), ``g_key[12]``'s among them for its
+setup. The routing ECO (32 min at eight threads) gave ``place5671`` a
+BUFx4f and routed net12971 again with an obstruction around the first
+marker; the router ended with one marker on the same track, 1.2 um lower::
+
+  violation type: Metal Spacing
+    srcs: inst:u_lane3 net:net12971
+    bbox = (384.0480, 30.5920) - (384.1100, 30.6240) on Layer M6
+
+``make signoff`` (``SIGNOFF_RECORD=1``) then ran on the build folder at
+commit ee7d087:
+
+========================  ================  ================
+Top sign-off              Before (cc24435)  After
+========================  ================  ================
+Verdict                   FAIL, 21 passed   OPEN, 26 passed
+Worst setup               -43.7 ps          +12.0 ps
+Worst hold                -21.6 ps          +2.6 ps
+Port register skew        65.5 ps, 1 over   within 58.8 ps
+Slew pins over 320 ps     2                 0
+Router markers            1                 1
+IR drop (tool row)        11.91% / 9.64%    11.91% / 9.64%
+SLVT share                6.3%              6.6%
+========================  ================  ================
+
+Flat timing (``make flat-timing`` in the same run) reads setup -6.56 ps at
+SS from the minimum tree into lane 0's collector, a path that the top's
+sign-off times through the lane's Liberty view and passes with more than
+12 ps, and hold -7.66 ps at FF from lane 0 into the hot-set table (was
+-11.07 ps). Core skew (200.2 ps) and lane-to-sketch skew (161.8 ps) are as
+before.
+
+Not done: a keep-out along lane 3's whole east edge on M6, which needs a
+new detailed route of the top, and the shared script's fixes for the
+partitions, which send the top back to its tree.

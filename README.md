@@ -17,12 +17,14 @@ and what the ports and registers show is `doc/interface.rst`.
 
 The design is **not signed off**. The partitions were built by `make` from
 committed files at commits a56edbc to 8705325 (`runs/rebuild_3_both_routes.rst`,
-`runs/sketch_macro_clock_drivers.rst`). The top was rebuilt by `make` from
-synthesis at commit cc24435 (`runs/top_rebuild_6.rst`), and `make signoff`
-(`scripts/signoff_all.sh`) then ran on that build folder on 2026-12-25 with
-every stage up to date, so nothing was rebuilt: it ran `signoff` whole on all
-three levels with `--record` and the project's own checks. The figures below
-come from that run unless a row names another.
+`runs/sketch_macro_clock_drivers.rst`). The top was built by `make` from
+synthesis to detailed route at commit cc24435 (`runs/top_rebuild_6.rst`),
+and its ECO and GDS stages again at commit 1118864 with the top's own timing
+and routing ECO (`runs/top_eco_1.rst`). `make signoff`
+(`scripts/signoff_all.sh`) then ran on that build folder at commit ee7d087
+on 2026-12-25 with every stage up to date, so nothing was rebuilt: it ran
+`signoff` whole on all three levels with `--record` and the project's own
+checks. The figures below come from that run unless a row names another.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d),
   setup +6.6 ps, hold +7.7 ps, cell area 2,859.4 um2.
@@ -30,72 +32,60 @@ come from that run unless a row names another.
   passed: clock slew 133.7 ps at TT on 20 of 12,218 register clock pins
   (limit 60 ps) and port register skew 64.7 ps against 58.8 ps on 3 of 597
   port registers. Setup +10.4 ps, hold +1.7 ps, IR 0.76% VDD and 0.93% VSS,
-  DRC, LVS, gate simulation (24 of 24) and mutants pass. A causes-and-trial
-  record for its clocks is `runs/sketch_clock_trial.rst`; the sketch has not
-  been rebuilt with it. `make layout-check-sketch_partition`: utilization
-  59.1%, over its 58% band.
-- **Top: routed and through sign-off, not passing.** SIGNOFF FAIL, 21 checks
-  passed (design, bench, coverage, mutants, gate simulation, equivalence,
-  DRC, LVS, power, grid, sdc and the rest). Open or failed:
-  - slack: setup -43.7 ps at SS on 26 endpoints (the minimum tree into the
-    search candidate registers, which capture 100 ps late on purpose); hold
-    -21.6 ps at SS, -10.9 ps at TT and -11.0 ps at FF on 27, 9 and 8 scan
-    inputs of registers behind clock gates, which the global route's repair
-    had left at +10 ps;
-  - clocks: port register skew 65.5 ps against 58.8 ps on 1 of 1,211 port
-    registers (was 92.2 ps on 96); clock slew passes (was 64.1 ps);
-  - electrical: 2 slew pins at SS, worst 367.3 ps against 320 ps (was 185
-    pins, worst 680 ps);
-  - routing: one M6 spacing marker of the detailed router against lane 3's
-    obstruction (drc on the merged GDS passes);
+  DRC, LVS, gate simulation (24 of 24) and mutants pass. Causes and a
+  tree-stage trial are in `runs/sketch_clock_trial.rst`. An ECO trial on the
+  routed database closed port register skew with eight clock buffer swaps
+  but could not route new clock buffers (`runs/sketch_clock_eco_trial.rst`),
+  so clock slew needs the next sketch tree. `make layout-check-sketch_partition`:
+  utilization 59.1%, over its 58% band.
+- **Top: routed, SIGNOFF OPEN.** 26 checks pass, timing among them: setup
+  +12.0 ps and hold +2.6 ps in both modes at SS, TT and FF, port register
+  skew, clock slew and the electrical limits within bounds, and design,
+  bench, coverage, mutants, gate simulation, equivalence, crossings, DRC,
+  LVS, power and grid. Three items stay open, each listed in
+  `signoff/pending`:
+  - routing: one M6 spacing marker of the detailed router, where net12971
+    runs on the first track beside lane 3's obstruction (drc on the merged
+    GDS passes);
   - ir: 11.91% on VDD and 9.64% on VSS at the sketch, where the check draws
     the sketch's 168.6 mW at one node in the middle of each supply pin
-    shape; a tool limit listed in `signoff/pending`, for which
-    `make ir-partition-feed` stands in and passes (VDD 7.32 mV or 1.045%,
-    VSS 7.73 mV or 1.105%, limit 2.0%); the VSS rails that read 20.1%
-    before now reach the grid (`rail_vias` 5.4 um);
-  - levels: the sketch's own run is OPEN;
-  - structure and crossings failed in that run on the top's constant hot
-    index bits (an allowance missing, a crossing entry matching nothing);
-    `signoff/skew_partitioner.toml` was corrected after it, and a run of
-    those two checks alone on the same build passes both.
-- **Causes found and fixed in this build** (`runs/top_rebuild_6.rst`): the
-  global route had not converged on seven trees because the tree builder's
-  double-spacing rule sat on the root nets of 102 clock-gate branches, 46 of
-  them side by side across the north strip's east end; with those at default
-  spacing the global route converged in 2.5 minutes and the detailed route
-  took 43 minutes instead of two hours. The global placer had left 16 output
-  stage registers in the north strip, so their gated trees spanned 160 um;
-  they now move to the south strip before detailed placement, and the tree
-  came out 30 delay buffers (about 45 ps) shorter.
+    shape; a tool limit, for which `make ir-partition-feed` stands in and
+    passes (VDD 7.32 mV or 1.045%, VSS 7.73 mV or 1.105%, limit 2.0%);
+  - levels: the sketch's own run is OPEN.
+- **Causes found and fixed in the top's ECO** (`runs/top_eco_1.rst`): the
+  ECO's timing view had lost the parasitics of 54 clock nets that share a
+  name with their buffer (the partition feeds among them), so it read lane
+  3's launch clock 90 ps early and judged setup and hold on a wrong view.
+  With the nets renamed before extraction its worst setup and hold equal
+  sign-off's. The hold misses sat behind ICGx1 RVT clock gates that drive a
+  long wire to their branch; 23 gates moved to LVT, one to SLVT for the late
+  port register, and 501 threshold voltage swaps in all took setup from
+  -43.7 ps to +12.0 ps and hold from -21.6 ps to +2.6 ps. A routing ECO gave
+  the last slew driver a BUFx4f.
 - **Flat timing (`make flat-timing`)** fails: the accept loop meets setup by
-  +210.4 ps and the bank loop by +26.8 ps at SS; the worst core path is
-  -43.66 ps (as at the top), hold -21.6 ps at SS and -11.07 ps at FF (lane 0
-  into the hot-set table); core skew 199.8 ps at SS (limit 100 ps, was
-  247.6 ps), lane to sketch 161.7 ps (limit 50 ps).
-- `make layout-check-skew_partitioner` passes every check, `rail_vias`
-  included. In the same `make signoff` run the project's own checks xcheck,
-  scan shift (final netlists of all three levels), compare-traces,
-  hot-index probe and both self-tests pass; layout-check stopped at the
-  sketch's utilization before reaching the top (it now runs with `-k`).
-- A hold ECO on the routed top (delay buffers in front of 1,055 scan inputs
-  under 15 ps, incremental route) stopped in the detailed router with
-  `DRT-1231` on a net it had not touched, and was taken out of the sources
-  (`runs/top_rebuild_6.rst`); the top's ECO and GDS stages were run again
-  from the committed files. `make signoff` has not been run end to end from an empty build
-  folder: the partitions' detailed routes alone take 1 h 28 min and 2 h 43
-  min here, so a full rebuild of all three levels does not fit in one
-  working session on this machine.
+  +210.43 ps and the bank loop by +26.83 ps at SS; the worst core path is
+  -6.56 ps at SS (the top's minimum tree into lane 0's collector, which the
+  top's own sign-off times through the lane's view and passes), hold
+  +12.01 ps at SS and -7.66 ps at FF (lane 0 into the hot-set table); core
+  skew 200.2 ps at SS (limit 100 ps), lane to sketch 161.8 ps (limit 50 ps).
+- `make layout-check-skew_partitioner` passes every check. In the same
+  `make signoff` run the project's own checks xcheck, scan shift (final
+  netlists of all three levels), compare-traces, hot-index probe,
+  ir-partition-feed and both self-tests pass; layout-check fails on the
+  partitions' utilization.
+- `make signoff` has not been run end to end from an empty build folder:
+  the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
+  here, so a full rebuild of all three levels does not fit in one working
+  session on this machine.
 - CI (`.ci/run`) passed at commit 681490c in a fresh clone with an empty
-  home folder in 28 minutes ("ci: 9 passed, 0 failed"); the commits after
-  it change only text in `signoff/pending`, `runs/` and this file.
+  home folder in 28 minutes ("ci: 9 passed, 0 failed").
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
 later RTL change needs a reason from a report, a review or a failing test,
 and must keep the sustained workload's port traces equal to the frozen
 RTL's cycle for cycle (`make compare-traces`, PASS for uniform and Zipf,
-24,381 cycles each, in the "make signoff" run of 2026-12-25). Three such
+24,381 cycles each, in the "make signoff" run of 2026-12-25 at commit ee7d087). Three such
 changes were made. Simulation-only reset guards on three assertions (commit
 df06d8f), for the failing gate simulations; the synthesized netlists did not
 change. For the sign-off slew of 680 ps on the nets of the lanes' constant
@@ -112,41 +102,46 @@ below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps; top -43.7 ps on 26 endpoints; flat -43.66 ps | "make signoff" run of 2026-12-25 (sign-off and `make flat-timing`) | met on both partitions, open at the top |
-| Accept loop, flat | setup met in flat timing | +210.4 ps worst (into u_lane0) at SS | `make flat-timing`, "make signoff" run of 2026-12-25 | met |
-| Bank read-modify-write loop | one cycle | +26.8 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, "make signoff" run of 2026-12-25 | met (estimate) |
-| Hold at SS and FF, 8 ps | met | lane +7.7 ps and sketch +1.7 ps beyond the 8 ps uncertainty, every corner and mode; top -21.6 ps at SS, -11.0 ps at FF on scan inputs (27 and 8 endpoints) | "make signoff" run of 2026-12-25 | met on both partitions, open at the top |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +774.0 ps at SS, hold +12.5 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 | met |
-| Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 after one stale entry was removed (the whole run failed on it) | `signoff --only structure,crossings` on the same build, 2026-12-25 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps; top +12.0 ps; flat -6.56 ps (top into lane 0) | "make signoff" run of 2026-12-25 at commit ee7d087 (sign-off and `make flat-timing`) | met at every level; open in flat timing |
+| Accept loop, flat | setup met in flat timing | +210.43 ps worst (into u_lane0) at SS | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Bank read-modify-write loop | one cycle | +26.83 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met (estimate) |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps, sketch +1.7 ps and top +2.6 ps beyond the 8 ps uncertainty, every corner and mode; flat -7.66 ps at FF (lane 0 into the hot-set table) | "make signoff" run of 2026-12-25 at commit ee7d087 | met at every level; open in flat timing |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +774.11 ps at SS, hold +12.53 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 | "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 150,510 from synthesis (sketch 77,644, lanes 12,542 each, top 22,698) | synthesis reports (top at commit 6b60d71, unchanged since) | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.3% | `make layout-check-LEVEL`, 2026-12-24 (lane) and "make signoff" run of 2026-12-25 | met on every level |
+| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.6% | `make layout-check-LEVEL`, "make signoff" run of 2026-12-25 at commit ee7d087 | met on every level |
 | Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `make layout-check-LEVEL`, 2026-12-24 | open on both |
-| Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `make layout-check-skew_partitioner`, "make signoff" run of 2026-12-25 | met |
+| Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `make layout-check-skew_partitioner`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, "make signoff" run of 2026-12-25 | met |
-| Core skew across the hierarchy | 100 ps | 199.8 ps at SS, 129.2 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 | open |
-| Lane-to-sketch skew | 50 ps | worst pair 161.7 ps at SS, 112.9 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 | open |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top 11.91% VDD and 9.64% VSS at the sketch (the check's point load, listed as a tool limit; `make ir-partition-feed`: VDD 1.045%, VSS 1.105%, pass) | "make signoff" run of 2026-12-25 | met on both partitions, open at the top |
-| Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the routed netlists | `make scan-shift` (final stage), "make signoff" run of 2026-12-25 | met |
-| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; the top's mutants check passes | "make signoff" run of 2026-12-25 | met on every level |
+| Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Core skew across the hierarchy | 100 ps | 200.2 ps at SS, 129.6 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | open |
+| Lane-to-sketch skew | 50 ps | worst pair 161.8 ps at SS, 112.9 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top 11.91% VDD and 9.64% VSS at the sketch (the check's point load, listed as a tool limit; `make ir-partition-feed`: VDD 1.045%, VSS 1.105%, pass) | "make signoff" run of 2026-12-25 at commit ee7d087 | met on both partitions, open at the top |
+| Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the routed netlists | `make scan-shift` (final stage), "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; the top's mutants check passes | "make signoff" run of 2026-12-25 at commit ee7d087 | met on every level |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
-| Gate simulation, equivalence, DRC, LVS, power | pass | all five pass on every level (LVS traces metal to the pins; the kit has no LVS deck) | "make signoff" run of 2026-12-25 | met |
+| Gate simulation, equivalence, DRC, LVS, power | pass | all five pass on every level (LVS traces metal to the pins; the kit has no LVS deck) | "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Fairness ECO | second revision | not started | | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
 min for the sketch on eight (33 GB), with each partition's own global route
 layer capacities, and 43 min for the top on eight (17.4 GB) since its gated
 clock branches route at default spacing. Timing ECOs on routed databases
-are threshold voltage swaps (`flow/backend/eco_timing.tcl`, `eco_apply.tcl`),
-since the resizer's repair stops in the router on a database read from disk
-on this version; they took the sketch from -44.6 to +7.6 ps (OpenRCX) but
-cannot mend slew or hold, and on the top they kept no swap. At the top, the
+are threshold voltage swaps, since the resizer's repair stops in the router
+on a database read from disk on this version. The partitions use the shared
+script (`flow/backend/eco_timing.tcl`, `eco_apply.tcl`), which took the
+sketch from -44.6 to +7.6 ps (OpenRCX). The top has its own
+(`flow/skew_partitioner/eco_timing.tcl`), which also swaps clock gates and
+repairs hold by slower cells, and a routing ECO for drivers that a swap
+cannot bring under the slew limit (`flow/skew_partitioner/eco_route.tcl`,
+32 minutes, since the detailed router works over the whole die again). At
+the top, the
 global route opens M8 at no capacity so that M7 stays open over the
 partitions, each strip has its own clock root, leaves over 40 um are split
 after the tree, the edge staging registers are kept in the south strip, and
@@ -177,8 +172,15 @@ registers that the global placer leaves north of the sketch back to it
 before legalization, with the cells that only they reach, so their other
 neighbours stay where the placer put them. Hold on the scan inputs of
 registers behind clock gates lost 20 to 30 ps between the global route's
-repair (+10 ps with both corners) and sign-off, and nothing after the
-global route repairs hold on the routed top.
+repair (+10 ps with both corners) and the routed top; the top's ECO now
+repairs it by swaps. The shared ECO script that the partitions use still
+takes clock buffers of the launching path as setup candidates (it swapped
+five of the sketch's leaf buffers to SLVT) and passes over cells whose
+names hold a bus index; the top's own script fixes both, and the partitions
+take it up at their next build, since any change to a partition's database
+sends the top back to its tree. The top's last router marker sits on the
+first M6 track beside lane 3's obstruction, and routing the net again with
+a small obstruction only moved it 1.2 um along the same track.
 
 ## Building and testing
 
