@@ -77,8 +77,9 @@ checks. The figures below come from that run unless a row names another.
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
   session on this machine.
-- CI (`.ci/run`) passed at commit 681490c in a fresh clone with an empty
-  home folder in 28 minutes ("ci: 9 passed, 0 failed").
+- CI (`.ci/run`) passed at commit ee7d087 in a fresh clone with an empty
+  home folder in 27 minutes ("ci: 9 passed, 0 failed"); the commits after it
+  change only text in `signoff/pending`, `runs/` and this file.
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
@@ -190,7 +191,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`, 28 minutes on 15 cores from an empty build folder in a fresh clone at commit 681490c): bench checks, both partitions through placement with the sketch's floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command of CI (`.ci/run`, 27 minutes on 15 cores from an empty build folder in a fresh clone at commit ee7d087): bench checks, both partitions through placement with the sketch's floorplan check, and `signoff run --early` on every level |
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
