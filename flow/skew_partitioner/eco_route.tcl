@@ -38,10 +38,11 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Read the router's markers
-# A marker against a partition's obstruction came back in the same place
-# when its net was routed again, one track beside lane 3's edge on M6. Such
-# a marker gets a routing obstruction of its own, 0.3 um around it, so that
-# the net takes another track or layer there.
+# A marker against a partition's obstruction sits on the first track beside
+# the partition's edge (net12971 beside lane 3's east edge on M6). Routed
+# again with a small obstruction around the marker, the net kept the track
+# and the marker moved 1.2 um along it; with the whole edge kept clear for
+# 0.3 um on that layer, the router ended without a marker.
 set marker_nets {}
 set keepouts {}
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -51,11 +52,11 @@ if {![file exists $report]} {
 set dbu [$block getDbUnitsPerMicron]
 set file [open $report]
 set nets {}
-set beside_block 0
+set beside_block "0"
 while {[gets $file line] >= 0} {
   if {[string match "violation type:*" $line]} {
     set nets {}
-    set beside_block 0
+    set beside_block "0"
     continue
   }
   if {[regexp {^\s*srcs:} $line]} {
@@ -65,7 +66,7 @@ while {[gets $file line] >= 0} {
     foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-        set beside_block 1
+        set beside_block $inst
       }
     }
     continue
@@ -75,8 +76,21 @@ while {[gets $file line] >= 0} {
     foreach name $nets {
       dict set marker_nets $name 1
     }
-    if {$beside_block} {
-      lappend keepouts [list $layer [expr {$x1 - 0.3}] [expr {$y1 - 0.3}] [expr {$x2 + 0.3}] [expr {$y2 + 0.3}]]
+    if {$beside_block ne "0"} {
+      set box [$beside_block getBBox]
+      set left [expr {[$box xMin] / double($dbu)}]
+      set right [expr {[$box xMax] / double($dbu)}]
+      set bottom [expr {[$box yMin] / double($dbu)}]
+      set top [expr {[$box yMax] / double($dbu)}]
+      if {abs($x1 - $right) < 0.2} {
+        lappend keepouts [list $layer $right $bottom [expr {$right + 0.3}] $top]
+      } elseif {abs($x2 - $left) < 0.2} {
+        lappend keepouts [list $layer [expr {$left - 0.3}] $bottom $left $top]
+      } elseif {abs($y1 - $top) < 0.2} {
+        lappend keepouts [list $layer $left $top $right [expr {$top + 0.3}]]
+      } else {
+        lappend keepouts [list $layer $left [expr {$bottom - 0.3}] $right $bottom]
+      }
     }
     continue
   }
@@ -123,7 +137,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Keep the markers beside partitions clear
+# Keep the partition edges beside markers clear
 set tech [$db getTech]
 foreach keepout $keepouts {
   lassign $keepout layer x1 y1 x2 y2
