@@ -148,3 +148,25 @@ before.
 Not done: a keep-out along lane 3's whole east edge on M6, which needs a
 new detailed route of the top, and the shared script's fixes for the
 partitions, which send the top back to its tree.
+
+Routing ECO with the edge kept clear (commit 7e85905)
+-----------------------------------------------------
+
+A trial on the built ECO database routed net12971 again with M6 kept clear
+for 0.3 um along lane 3's whole east edge (x 384.048 to 384.348 um, y 7.584
+to 61.584 um): the detailed router ended with no marker in 26 minutes.
+``eco_route.tcl`` now clears a partition's edge that way beside each marker,
+and ``make final-skew_partitioner`` ran the top's ECO and GDS stages again
+(the decision session gave the same 501 swaps). The routing ECO ended::
+
+  ECO route: obstruction on M6 at 384.048 7.584 384.348 61.584
+  [INFO DRT-0199]   Number of violations = 0.
+
+A whole ``signoff`` run of the top on that build (``--out build/signoff_top``)
+passed 28 checks, routing (6 of 6) and DRC among them, with setup +12.0 ps
+and hold +2.6 ps as before; ir stays open (tool row). Its levels check
+failed, since it read partition runs from before an RTL change that lay
+beside its output folder; run alone beside the ``make signoff`` partition
+runs (the same GDS and RTL) it reads OPEN on the sketch. ``make
+flat-timing``, ``make layout-check-skew_partitioner`` and ``make
+ir-partition-feed`` on that build give the figures above.

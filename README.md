@@ -25,6 +25,11 @@ and routing ECO (`runs/top_eco_1.rst`). `make signoff`
 on 2026-12-25 with every stage up to date, so nothing was rebuilt: it ran
 `signoff` whole on all three levels with `--record` and the project's own
 checks. The figures below come from that run unless a row names another.
+After it, the top's ECO and GDS stages ran once more at commit 7e85905, whose
+routing ECO keeps lane 3's edge clear beside the last router marker; a whole
+`signoff` run of the top, `make flat-timing`, `make layout-check-skew_partitioner`
+and `make ir-partition-feed` ran on that build (the "top run at 7e85905"
+below). The build folder at the end of this work is that build.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d),
   setup +6.6 ps, hold +7.7 ps, cell area 2,859.4 um2.
@@ -38,15 +43,15 @@ checks. The figures below come from that run unless a row names another.
   but could not route new clock buffers (`runs/sketch_clock_eco_trial.rst`),
   so clock slew needs the next sketch tree. `make layout-check-sketch_partition`:
   utilization 59.1%, over its 58% band.
-- **Top: routed, SIGNOFF OPEN.** 26 checks pass, timing among them: setup
-  +12.0 ps and hold +2.6 ps in both modes at SS, TT and FF, port register
-  skew, clock slew and the electrical limits within bounds, and design,
-  bench, coverage, mutants, gate simulation, equivalence, crossings, DRC,
-  LVS, power and grid. Three items stay open, each listed in
-  `signoff/pending`:
-  - routing: one M6 spacing marker of the detailed router, where net12971
-    runs on the first track beside lane 3's obstruction (drc on the merged
-    GDS passes);
+- **Top: routed, not signed off.** In the top run at 7e85905, 28 checks
+  pass, timing among them: setup +12.0 ps and hold +2.6 ps in both modes at
+  SS, TT and FF, port register skew, clock slew and the electrical limits
+  within bounds, routing with no marker, and design, bench, coverage,
+  mutants, gate simulation, equivalence, crossings, DRC, LVS, power and
+  grid. Its verdict was FAIL on levels alone, because that run's output
+  folder sat beside partition runs from before an RTL change; the levels
+  check run alone beside the `make signoff` partition runs (same GDS and
+  RTL) reads OPEN. Two items stay open, each listed in `signoff/pending`:
   - ir: 11.91% on VDD and 9.64% on VSS at the sketch, where the check draws
     the sketch's 168.6 mW at one node in the middle of each supply pin
     shape; a tool limit, for which `make ir-partition-feed` stands in and
@@ -61,14 +66,19 @@ checks. The figures below come from that run unless a row names another.
   long wire to their branch; 23 gates moved to LVT, one to SLVT for the late
   port register, and 501 threshold voltage swaps in all took setup from
   -43.7 ps to +12.0 ps and hold from -21.6 ps to +2.6 ps. A routing ECO gave
-  the last slew driver a BUFx4f.
+  the last slew driver a BUFx4f, and routed net12971 again with M6 kept
+  clear for 0.3 um along lane 3's east edge, which removed the router's
+  last marker (the `make signoff` run at ee7d087 still had it, moved 1.2 um
+  by a smaller obstruction).
 - **Flat timing (`make flat-timing`)** fails: the accept loop meets setup by
   +210.43 ps and the bank loop by +26.83 ps at SS; the worst core path is
   -6.56 ps at SS (the top's minimum tree into lane 0's collector, which the
   top's own sign-off times through the lane's view and passes), hold
   +12.01 ps at SS and -7.66 ps at FF (lane 0 into the hot-set table); core
   skew 200.2 ps at SS (limit 100 ps), lane to sketch 161.8 ps (limit 50 ps).
-- `make layout-check-skew_partitioner` passes every check. In the same
+  The top run at 7e85905 reads the same figures.
+- `make layout-check-skew_partitioner` passes every check (also in the top
+  run at 7e85905, as does `make ir-partition-feed`). In the same
   `make signoff` run the project's own checks xcheck, scan shift (final
   netlists of all three levels), compare-traces, hot-index probe,
   ir-partition-feed and both self-tests pass; layout-check fails on the
@@ -179,9 +189,10 @@ takes clock buffers of the launching path as setup candidates (it swapped
 five of the sketch's leaf buffers to SLVT) and passes over cells whose
 names hold a bus index; the top's own script fixes both, and the partitions
 take it up at their next build, since any change to a partition's database
-sends the top back to its tree. The top's last router marker sits on the
-first M6 track beside lane 3's obstruction, and routing the net again with
-a small obstruction only moved it 1.2 um along the same track.
+sends the top back to its tree. The top's last router marker sat on the
+first M6 track beside lane 3's obstruction; the routing ECO clears that
+edge only where a marker is, so the next top build should keep every
+partition edge clear before its first detailed route.
 
 ## Building and testing
 
