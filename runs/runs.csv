@@ -59,3 +59,4 @@ skew_partitioner_detailed_route_5,skew_partitioner,detailed route of global_rout
 skew_partitioner_global_route_9,skew_partitioner,global route with the edge staging registers moved south and the hold straggler hook (trial worktree from the same synthesis; then from make at commit cc24435 with the same result; probe at SS func before the hook),-0.19 (probe SS),-0.19 (probe SS),-23.3 (probe SS; +10.0 after the hook with both corners),0,not run,not read
 skew_partitioner_detailed_route_6,skew_partitioner,detailed route and ECO from make at commit cc24435 (43 min 26 s at 8 threads; 17.4 GB; 1 violation left against lane 3's obstruction on M6; no ECO swap kept),-43.6 (OpenRCX; functional),not read,-32.1 (OpenRCX; scan enable free),0,1,not read
 skew_partitioner_eco_1,skew_partitioner,timing ECO (the top's own script: 501 threshold voltage swaps) and routing ECO (one BUFx2 to BUFx4f; net12971 again) on detailed_route_6 from make at commit 1118864 (ECO 15 min; routing ECO 32 min at 8 threads; sign-off of timing; runs/top_eco_1.rst),+12.0 (sign-off SS),0.0 (sign-off),+2.6 (sign-off),0,1,56531
+skew_partitioner_eco_2,skew_partitioner,eco_1 again from make at commit 7e85905 with the routing ECO keeping M6 clear along lane 3's east edge (routing ECO 33 min at 8 threads; whole top sign-off),+12.0 (sign-off SS),0.0 (sign-off),+2.6 (sign-off),0,0,56531

@@ -89,7 +89,8 @@ below). The build folder at the end of this work is that build.
   session on this machine.
 - CI (`.ci/run`) passed at commit ee7d087 in a fresh clone with an empty
   home folder in 27 minutes ("ci: 9 passed, 0 failed"); the commits after it
-  change only text in `signoff/pending`, `runs/` and this file.
+  change the top's routing ECO script, which CI does not run, and text in
+  `signoff/pending`, `runs/` and this file.
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
