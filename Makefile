@@ -159,7 +159,7 @@ build/$(1)/route.hash: build/$(1)/grt.hash $(wildcard flow/$(1)/detail_route.tcl
 	$$(hash_inputs)
 
 build/$(1)/eco.hash: build/$(1)/route.hash $(call ECO_TIMING,$(1)) flow/backend/eco_apply.tcl \
-		$(wildcard flow/$(1)/eco_route.tcl) FORCE
+		$(wildcard flow/$(1)/eco_route*.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
