@@ -170,30 +170,48 @@ puts "ECO route: wires of $destroyed nets destroyed"
 
 # Route
 # On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on nets that were not touched. Their wires are destroyed too
-# and the route runs again.
+# access point) on nets that were not touched: the first try stopped so on
+# the scan enable pin of a register far from every new buffer. The wires of
+# the nets on that pin's instance are destroyed too and the route runs
+# again, up to three times.
 global_route -end_incremental
 set_thread_count $route_threads
 set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-  puts "ECO route: detailed route stopped: $message"
-  if {![string match *1231* $message] && ![string match *1231* $::errorInfo]} {
-    error $message
+set route_log $::env(LOG_DIR)/5_6_eco_route_detail.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+    break
   }
-  foreach {match instance_name} [regexp -all -inline {([^\s/]+)/[^\s/]+ } $message] {
-    set instance [$block findInst $instance_name]
+  puts "ECO route: detailed route stopped: $message"
+  set text {}
+  foreach path [list $route_log $::env(LOG_DIR)/5_6_eco_route.log] {
+    if {[file exists $path]} {
+      set file [open $path]
+      append text [read $file]
+      close $file
+    }
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "ECO route: detailed route failed on attempt $attempt ($message); see $route_log"
+  }
+  foreach pin $pins {
+    set instance [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$instance eq "NULL"} {
-      continue
+      error "ECO route: no instance for pin $pin"
     }
     foreach iterm [$instance getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "ECO route: wires of [$net getName] destroyed"
+        puts "ECO route: wires of [$net getName] destroyed for $pin"
       }
     }
   }
-  detailed_route -output_drc $drc_report -verbose 1
 }
 
 # Fill and write
