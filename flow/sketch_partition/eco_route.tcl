@@ -96,6 +96,21 @@ if {![llength $buffers]} {
   exit
 }
 
+# Clear the tree's non-default rules
+# With the double-spacing rule on the tree's nets, the router read their
+# existing wiring as 2,421 spacing violations beside the M1 and M2 rails,
+# never removed them in 64 iterations, and left the changed leaves shorted
+# (205 shorts). The wiring stays as built; only the rule goes, so the
+# changed nets route at default width and spacing.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "ECO route: non-default rules cleared on $cleared nets"
+
 # Lock the placement and open the incremental global route
 source flow/$::env(DESIGN_NAME)/global_route.tcl
 remove_fillers
@@ -213,6 +228,19 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+puts "ECO route: $markers router markers left"
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)
