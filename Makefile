@@ -211,7 +211,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
 # The top's tree, routing and GDS read the routed partitions' views
-build/$(TOP)/cts.odb: $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+# The views' content reaches the top's tree through views.hash, so the files
+# are ordered before it and their dates alone rebuild nothing.
+build/$(TOP)/cts.odb: | $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
 build/$(TOP)/final.odb: $(foreach block,$(PARTITIONS),build/$(block)/final.odb)
 
 # Targets of the routed levels that sign-off does not measure
