@@ -1,0 +1,69 @@
+Sketch clock ECO 1: leaf buffers and clock cell swaps on the routed database
+============================================================================
+
+The sketch's sign-off stayed OPEN on its clocks alone (clock slew 133.7 ps at
+TT on 20 register clock pins against 60 ps, and port register skew 64.7 ps
+against 58.8 ps on 3 of 597 port registers; causes in
+``sketch_clock_trial.rst``). The ECO trial of ``sketch_clock_eco_trial.rst``
+found the edits but could not route them. The sketch now has a routing ECO
+of its own in its ECO stage: ``flow/sketch_partition/eco_route_decide.tcl``
+extracts the database after the timing ECO's swaps, times it at SS, TT and
+FF against ``func.sdc`` and lists the edits, and
+``flow/sketch_partition/eco_route.tcl`` applies them, legalizes the new
+buffers with every other cell locked, and routes the block again. The lane
+and the timing ECO's own swaps are unchanged.
+
+Decisions
+---------
+
+The decision session (14 min 14 s on eight threads) read the same figures
+as sign-off before any edit::
+
+  ECO decide  247s: before clock slew TT: worst 133.7 ps (gen_row[0].gen_bank[7].u_bank.gen_return[1].held_count[2]$_DFFE_PP_/CLK), 20 over 60 ps
+  ECO decide  259s: before port skew SS: mean 453.2 ps, worst +64.7 ps (gen_row[0].gen_bank[0].queue_slot[3]$_DFF_P_), 3 over 58.8 ps
+
+It placed 12 BUFx12 buffers at the centres of the register clusters whose
+TT slew exceeded 50 ps (the 20 pins over the limit and 20 more between 50
+and 60 ps), on nine leaves, and kept 15 threshold voltage swaps of clock
+buffers (13 leaf or branch buffers LVT to SLVT, two gated-branch buffers
+LVT to RVT). In the decision session's view, with the swaps alone:
+
+=========================  ==============  ==============
+Item                       Before          After swaps
+=========================  ==============  ==============
+Port register skew, SS     +64.7 ps, 3     +49.6 ps, 0
+Port register skew, TT     +56.3 ps        +45.2 ps
+Port register skew, FF     +51.1 ps        +44.5 ps
+Worst setup, SS            +10.4 ps        +10.4 ps
+Worst hold, FF             +1.7 ps         +1.7 ps
+=========================  ==============  ==============
+
+First build: the router
+-----------------------
+
+The first two builds of the stage (commits 3ad8c6c and eb644d2) failed in
+the detailed router:
+
+- The first build's route, and the first two tries of the second build's,
+  stopped with ``DRT-1231`` on the scan enable pin of a register that no
+  edit touched, at 40% and 70% of the first iteration::
+
+    [ERROR DRT-1231] Pin gen_row\[2\].gen_bank\[4\].u_bank.gen_return\[3\].held_count\[29\]$_DFFE_PP_/SE does not have access point
+
+  The stage now reads those pins from the router's log, destroys the wires
+  of the nets on their instances, and routes again (three tries at most).
+- The third try ran all 64 iterations and ended with 2,766 markers, the
+  same number from the fourth iteration on (1 h 11 min on 12 threads, peak
+  37.4 GB). 2,421 were spacing violations between the tree's clock nets
+  (gated-branch roots and clock gate outputs, which carry the tree's
+  double-spacing rule) and the M1 and M2 rails, 944 of all markers on M1
+  and 1,576 on M2, and 205 were shorts, almost all on the changed leaves
+  (``clknet_1_0__leaf__072321_`` and the new buffers' nets). The same wiring
+  had left the first detailed route with no marker and passed sign-off's
+  DRC.
+
+The stage now clears the tree's non-default rules before the route, so the
+router reads the wiring as built at default spacing and routes the changed
+nets at default width and spacing. That build's database went on to GDS
+only because the stage did not stop on markers; the stage now prints the
+count, and it was not used.
