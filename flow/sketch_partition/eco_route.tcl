@@ -30,6 +30,9 @@ set decide_environment [list \
   ECO_CLUSTER_UM=12 \
   ECO_SLACK_MARGIN_PS=5 \
   ECO_SWAP_LEVELS=4 \
+  ECO_CLOCK_SHIFT_PS=60 \
+  ECO_HOLD_MARGIN_PS=10 \
+  ECO_HOLD_STEP_PS=10 \
   FLOW_HOME=$::env(FLOW_HOME)]
 
 # Decide
@@ -52,6 +55,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Read the edits
 set buffers {}
 set swaps {}
+set delays {}
 set file [open $edits_path]
 while {[gets $file line] >= 0} {
   switch -- [lindex $line 0] {
@@ -61,13 +65,16 @@ while {[gets $file line] >= 0} {
     swap {
       lappend swaps [lrange $line 1 end]
     }
+    delay {
+      lappend delays [lrange $line 1 end]
+    }
     default {
       error "ECO route: unread line in $edits_path: $line"
     }
   }
 }
 close $file
-puts "ECO route: [llength $buffers] clock buffers and [llength $swaps] clock cell swaps in $edits_path"
+puts "ECO route: [llength $buffers] clock buffers, [llength $swaps] clock cell swaps and [llength $delays] scan input delays in $edits_path"
 
 # Swap clock cell flavours
 # The three flavours share footprint and pins, so no wire changes.
@@ -134,9 +141,38 @@ foreach buffer $buffers {
   puts [format "ECO route: %s on %s drives %d register clock pins from (%.3f, %.3f)" $name $net_name \
     [llength $sinks] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# Add the scan input delay chains
+set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
+set delay_index 0
+foreach delay $delays {
+  lassign $delay instance_name pin count
+  set instance [$block findInst $instance_name]
+  if {$instance eq "NULL"} {
+    error "ECO route: no instance $instance_name"
+  }
+  set iterm [$instance findITerm $pin]
+  set net [$iterm getNet]
+  lappend changed_nets $net
+  lassign [$instance getLocation] x y
+  $iterm disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set name clock_eco_hold_$delay_index
+    set cell [odb::dbInst_create $block $delay_master $name]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm Y] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend changed_nets $net
+    incr delay_index
+  }
+  $iterm connect $net
+}
+puts "ECO route: $delay_index scan input delay cells"
 global_connect
 
-# Legalise the new buffers alone
+# Legalise the new cells alone
 detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED

@@ -426,6 +426,44 @@ foreach line $buffers {
 flush $edits
 progress "[llength $buffers] buffers written to $edit_file"
 
+# Delay the scan inputs of the registers behind the new buffers
+# A new buffer and its wire clock its registers later: on the first routed
+# build, clock_eco_buffer_6 took 65.4 ps at FF, and seven scan inputs behind
+# the new buffers missed hold by up to 21.8 ps. A scan input whose hold slack
+# before the edits is under ECO_CLOCK_SHIFT_PS plus ECO_HOLD_MARGIN_PS gets
+# a chain of BUFx2 RVT cells, one for each ECO_HOLD_STEP_PS it lacks. The
+# scan path has the whole cycle of setup to spare.
+set clock_shift $::env(ECO_CLOCK_SHIFT_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set hold_step $::env(ECO_HOLD_STEP_PS)
+unset_case_analysis $scan_enable
+set delays 0
+foreach buffer $buffers {
+  foreach sink [lindex $buffer 5] {
+    set instance_name [lindex $sink 0]
+    set scan_pin [get_pins -quiet $instance_name/SI]
+    if {$scan_pin eq ""} {
+      continue
+    }
+    set path_ends [find_timing_paths -to $scan_pin -path_delay min -group_path_count 1]
+    if {![llength $path_ends]} {
+      error "ECO decide: no hold path to $instance_name/SI"
+    }
+    set slack [expr {[[lindex $path_ends 0] slack] * 1e12}]
+    set lacking [expr {$clock_shift + $hold_margin - $slack}]
+    if {$lacking <= 0} {
+      continue
+    }
+    set count [expr {int(ceil($lacking / $hold_step))}]
+    puts $edits [list delay $instance_name SI $count]
+    progress [format "scan input of %s: hold %.1f ps before the edits, %d delay cells" $instance_name $slack $count]
+    incr delays $count
+  }
+}
+set_case_analysis 0 $scan_enable
+flush $edits
+progress "$delays scan input delay cells written to $edit_file"
+
 set swaps {}
 set excess [lindex [port_excess $offsets $port_target] 0]
 for {set round 0} {$round < 8 && $excess > 0} {incr round} {

@@ -3,8 +3,8 @@
 # Reads the DEF that eco_route.tcl wrote after its edits, holds the wiring of
 # every other net as special wiring so that the router leaves it as it is,
 # routes the changed nets, and writes their wires as the encoder calls that
-# rebuild them (ECO_WIRES). A net whose M1 or M2 wiring crosses a new buffer
-# is routed again too, since a held wire there shorts to the buffer's pins.
+# rebuild them (ECO_WIRES). A net whose M1 or M2 wiring crosses a new cell
+# is routed again too, since a held wire there shorts to the cell's pins.
 
 set start [clock seconds]
 proc progress {message} {
@@ -32,10 +32,10 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Find the nets whose M1 or M2 wiring crosses a new buffer
+# Find the nets whose M1 or M2 wiring crosses a new cell
 set buffer_boxes {}
 foreach instance [$block getInsts] {
-  if {[string match clock_eco_buffer_* [$instance getName]]} {
+  if {[string match clock_eco_* [$instance getName]]} {
     set box [$instance getBBox]
     lappend buffer_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
