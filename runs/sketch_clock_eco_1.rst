@@ -67,3 +67,55 @@ router reads the wiring as built at default spacing and routes the changed
 nets at default width and spacing. That build's database went on to GDS
 only because the stage did not stop on markers; the stage now prints the
 count, and it was not used.
+
+Route in a scratch session
+--------------------------
+
+With the tree's rules cleared, the third build's router again worked over
+the whole block, stopped twice more on the same two scan enable pins, and
+ended its 64 iterations with 344 markers (187 shorts, 117 end-of-line
+keep-outs), nearly all on the nine changed leaves and on the nets destroyed
+for the two pins. That build was taken out of the flow again (commit
+bcf7b43) and the sketch went back to its previous ECO stage, rebuilt by
+`make` from the same inputs.
+
+The stage now routes in a scratch session (``eco_route_scratch.tcl``). The
+ECO session writes its DEF after the edits. The scratch session reads it,
+holds the wiring of every other net as special wiring, also routes again the
+52 nets whose M1 or M2 wiring crosses a new cell, and writes the routed
+nets' wires as the encoder calls that rebuild them; the ECO session then
+takes them back and checks each wire's length against the router's. A trial
+on the make-built ``eco.odb`` (outside the flow) routed the 21 changed nets
+and the 52 crossing nets in 7 minutes on eight threads, 14 GB at peak::
+
+  Completing 100% with 711 violations.
+  Completing 100% with 14 violations.
+  Completing 100% with 3 violations.
+  Completing 100% with 3 violations.
+  Completing 100% with 0 violations.
+
+``signoff run --only clocks,slack`` on the trial's database (in a separate
+work tree, its GDS and the other inputs from the build folder):
+
+=========================  ======================  ======================
+Item                       Before (build 8705325)  Trial
+=========================  ======================  ======================
+Clock slew, TT             133.7 ps, 20 over       within 60 ps
+Port register skew         64.7 ps, 3 over         within 58.8 ps
+Worst setup, SS            +10.4 ps                +10.4 ps
+Worst hold, FF             +1.7 ps                 -21.8 ps, 7 endpoints
+=========================  ======================  ======================
+
+Every failing hold endpoint, at every corner and in both modes, was the
+scan input of a register behind a new buffer, for example::
+
+  gen_row[0].gen_bank[5].u_queue.gen_entry[3].gen_lane[0].stored_tag[2]$_DFFE_PP_/QN
+    to gen_row[0].gen_bank[7].u_bank.gen_return[3].held_tag[0]$_DFFE_PP_/SI  -0.0218 slack (VIOLATED)
+  ...
+     2    2.1251    0.0110    0.0654    0.3159 ^ clock_eco_buffer_6/Y (BUFx12_ASAP7_75t_L)
+
+The new buffer and its 67 um input wire clock its registers later, while
+the chain neighbour that launches into the scan input stays. The decision
+session now gives each scan input behind a new buffer a chain of BUFx2 RVT
+cells where its hold slack before the edits is under 60 ps of expected
+clock shift plus a 10 ps margin, one cell for every 10 ps it lacks.

@@ -33,6 +33,16 @@ below). The build folder at the end of this work is that build.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d),
   setup +6.6 ps, hold +7.7 ps, cell area 2,859.4 um2.
+- **Sketch clock ECO (2026-12-25, in progress).** The sketch's ECO stage
+  now has a routing ECO of its own (`flow/sketch_partition/eco_route.tcl`,
+  `runs/sketch_clock_eco_1.rst`): 12 leaf buffers for clock slew, 15 clock
+  buffer swaps for port register skew, delay chains on the scan inputs behind
+  the new buffers, and a route of the changed nets in a scratch session with
+  every other net held. A trial of the first two edits passed the clock
+  checks and missed hold on seven scan inputs (-21.8 ps at FF), which the
+  delay chains answer. The figures below are from before this ECO; the
+  top's build predates it, and the next `make` rebuilds the top from its
+  tree on the new sketch views.
 - **Sketch partition: routed; only clocks open.** SIGNOFF OPEN, 26 checks
   passed: clock slew 133.7 ps at TT on 20 of 12,218 register clock pins
   (limit 60 ps) and port register skew 64.7 ps against 58.8 ps on 3 of 597
