@@ -249,6 +249,7 @@ while {[gets $file line] >= 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      $net setNonDefaultRule NULL
       set wire [odb::dbWire_create $net]
       $encoder begin $wire
       incr taken

@@ -81,6 +81,13 @@ foreach net $crossing {
   odb::dbWire_destroy [$net getWire]
 }
 set routed [concat $changed $crossing]
+
+# Route at default width and spacing
+# A crossing net of the tree keeps its double-spacing rule otherwise, and
+# its wire then carries rule ops that the ECO session does not take back.
+foreach net $routed {
+  $net setNonDefaultRule NULL
+}
 progress "[llength $changed] changed nets, [llength $crossing] nets across the new buffers"
 
 # Hold every other net as special wiring
