@@ -60,3 +60,5 @@ skew_partitioner_global_route_9,skew_partitioner,global route with the edge stag
 skew_partitioner_detailed_route_6,skew_partitioner,detailed route and ECO from make at commit cc24435 (43 min 26 s at 8 threads; 17.4 GB; 1 violation left against lane 3's obstruction on M6; no ECO swap kept),-43.6 (OpenRCX; functional),not read,-32.1 (OpenRCX; scan enable free),0,1,not read
 skew_partitioner_eco_1,skew_partitioner,timing ECO (the top's own script: 501 threshold voltage swaps) and routing ECO (one BUFx2 to BUFx4f; net12971 again) on detailed_route_6 from make at commit 1118864 (ECO 15 min; routing ECO 32 min at 8 threads; sign-off of timing; runs/top_eco_1.rst),+12.0 (sign-off SS),0.0 (sign-off),+2.6 (sign-off),0,1,56531
 skew_partitioner_eco_2,skew_partitioner,eco_1 again from make at commit 7e85905 with the routing ECO keeping M6 clear along lane 3's east edge (routing ECO 33 min at 8 threads; whole top sign-off),+12.0 (sign-off SS),0.0 (sign-off),+2.6 (sign-off),0,0,56531
+sketch_partition_eco_1,sketch_partition,routing ECO with 12 clock leaf buffers and 15 clock buffer swaps routed by the block's own detailed router from make at commits eb644d2 and 5ff8b78 (64 iterations each; 1 h 11 min at 12 threads; 37.4 GB; runs/sketch_clock_eco_1.rst); not used,not read,not read,not read,0,2766 then 344 (router),not read
+sketch_partition_eco_trial_scratch,sketch_partition,the same edits routed in a scratch session with every other net held (trial outside the flow on the make-built eco.odb; 7 min at 8 threads; 14 GB; signoff --only clocks slack),+10.4 (sign-off SS),not read,-21.8 (sign-off FF; 7 scan inputs behind the new buffers),0,0 (router),not read
