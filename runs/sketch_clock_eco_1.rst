@@ -119,3 +119,46 @@ the chain neighbour that launches into the scan input stays. The decision
 session now gives each scan input behind a new buffer a chain of BUFx2 RVT
 cells where its hold slack before the edits is under 60 ps of expected
 clock shift plus a 10 ps margin, one cell for every 10 ps it lacks.
+
+Build from make
+---------------
+
+The rule ops of a crossing clock net stopped the first build with scan
+input delays after its route had reached no marker, so the scratch session
+now routes its nets at default width and spacing (commit 1577c24). The
+build of that commit from ``make`` (ECO stage 52 minutes beside a CI run;
+decision session 17 minutes, scratch route 18 minutes on eight threads):
+
+- 12 leaf buffers, 15 clock buffer swaps and 196 BUFx2 RVT delay cells on
+  42 scan inputs, 630 of them in the final netlist with the buffers;
+- 259 changed nets and 385 crossing nets routed in the scratch session
+  (3,995 violations after the first iteration, then none); 644 wires taken
+  back, 0 router markers left.
+
+``signoff run --only clocks,slack`` on that build (``build/signoff_all/
+sketch_partition_eco``):
+
+=========================  ======================  ======================
+Item                       Before (build 8705325)  ECO build (1577c24)
+=========================  ======================  ======================
+Clock slew, TT             133.7 ps, 20 over       56.4 ps (limit 60)
+Port register skew         64.7 ps, 3 over         52.8 ps (limit 58.8)
+Worst setup, SS            +10.4 ps                +3.8 ps
+Worst hold, TT             not recorded            +1.3 ps
+Worst hold, FF             +1.7 ps                 -12.6 ps, 8 endpoints
+=========================  ======================  ======================
+
+The clocks check passes every item; it fails only on its pending row, which
+is now removed.
+
+The hold misses at FF are no longer on the scan inputs. The worst is the
+D input of ``gen_return_row[1].gen_return_lane[0].u_arbiter.return_count[11]``
+(-12.6 ps) from ``held_count[27]`` of row 1, bank 7, and the others are the
+macro inputs of the banks in row 2, bank 2 and row 0, bank 3 (-9.2 to
+-2.5 ps). The decision session's swaps made leaf buffers faster and checked
+hold in its own view, which has no 10% derate on the typical-only macro
+views and judged the floor on the database before the route, so it passed
+swaps that sign-off then reads as hold misses. Not run on this build: the
+rest of the sketch's sign-off (DRC, LVS, routing, gate simulation and the
+others), the flat timing, and the top, which must be rebuilt from its tree
+on the new sketch views.

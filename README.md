@@ -29,30 +29,36 @@ After it, the top's ECO and GDS stages ran once more at commit 7e85905, whose
 routing ECO keeps lane 3's edge clear beside the last router marker; a whole
 `signoff` run of the top, `make flat-timing`, `make layout-check-skew_partitioner`
 and `make ir-partition-feed` ran on that build (the "top run at 7e85905"
-below). The build folder at the end of this work is that build.
+below). Since then the sketch's clock ECO was built by `make` at commit
+1577c24 (below), so the build folder holds that sketch beside the top of
+7e85905, whose tree was balanced to the sketch's earlier views.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d),
   setup +6.6 ps, hold +7.7 ps, cell area 2,859.4 um2.
-- **Sketch clock ECO (2026-12-25, in progress).** The sketch's ECO stage
-  now has a routing ECO of its own (`flow/sketch_partition/eco_route.tcl`,
+- **Sketch clock ECO: clocks closed, hold at FF open.** The sketch's ECO
+  stage now has a routing ECO of its own (`flow/sketch_partition/eco_route.tcl`,
   `runs/sketch_clock_eco_1.rst`): 12 leaf buffers for clock slew, 15 clock
-  buffer swaps for port register skew, delay chains on the scan inputs behind
-  the new buffers, and a route of the changed nets in a scratch session with
-  every other net held. A trial of the first two edits passed the clock
-  checks and missed hold on seven scan inputs (-21.8 ps at FF), which the
-  delay chains answer. The figures below are from before this ECO; the
-  top's build predates it, and the next `make` rebuilds the top from its
-  tree on the new sketch views.
-- **Sketch partition: routed; only clocks open.** SIGNOFF OPEN, 26 checks
-  passed: clock slew 133.7 ps at TT on 20 of 12,218 register clock pins
-  (limit 60 ps) and port register skew 64.7 ps against 58.8 ps on 3 of 597
-  port registers. Setup +10.4 ps, hold +1.7 ps, IR 0.76% VDD and 0.93% VSS,
-  DRC, LVS, gate simulation (24 of 24) and mutants pass. Causes and a
-  tree-stage trial are in `runs/sketch_clock_trial.rst`. An ECO trial on the
-  routed database closed port register skew with eight clock buffer swaps
-  but could not route new clock buffers (`runs/sketch_clock_eco_trial.rst`),
-  so clock slew needs the next sketch tree. `make layout-check-sketch_partition`:
-  utilization 59.1%, over its 58% band.
+  buffer swaps for port register skew, 196 delay cells on the 42 scan inputs
+  behind the new buffers, and a route of the changed nets in a scratch
+  session with every other net held (0 router markers). The build folder's
+  sketch is the `make` build of commit 1577c24. `signoff run --only
+  clocks,slack` on it (2026-12-26): clock slew 56.4 ps at TT (limit 60 ps)
+  and port register skew 52.8 ps (limit 58.8 ps) pass; setup +3.8 ps at SS;
+  hold +1.3 ps at TT and -12.6 ps at FF on 8 endpoints (a port register's D
+  input and four macro inputs behind leaves that the swaps made faster). The
+  rest of the sketch's sign-off has not run on this build. Before it (build
+  8705325, `make signoff` of 2026-12-25) the sketch was OPEN on clocks alone:
+  clock slew 133.7 ps on 20 pins and port register skew 64.7 ps on 3 of 597
+  port registers; setup +10.4 ps, hold +1.7 ps, IR 0.76% VDD and 0.93% VSS,
+  DRC, LVS, gate simulation (24 of 24) and mutants passed;
+  `make layout-check-sketch_partition` read 59.1% utilization, over its 58%
+  band.
+- **The top's build predates the sketch's ECO.** Its stages up to the ECO
+  are the `make` build of commits cc24435 and 7e85905; its GDS stage ran
+  again at commit d475f32 on the sketch of build 8705325. With the sketch's
+  new views, the next `make` rebuilds the top from its tree, now with M6
+  kept clear along every partition edge before its first detailed route.
+  The figures below are from the top run at 7e85905.
 - **Top: routed, not signed off.** In the top run at 7e85905, 28 checks
   pass, timing among them: setup +12.0 ps and hold +2.6 ps in both modes at
   SS, TT and FF, port register skew, clock slew and the electrical limits
@@ -61,12 +67,13 @@ below). The build folder at the end of this work is that build.
   grid. Its verdict was FAIL on levels alone, because that run's output
   folder sat beside partition runs from before an RTL change; the levels
   check run alone beside the `make signoff` partition runs (same GDS and
-  RTL) reads OPEN. Two items stay open, each listed in `signoff/pending`:
+  RTL) reads OPEN. Two items stayed open, each listed in `signoff/pending`:
   - ir: 11.91% on VDD and 9.64% on VSS at the sketch, where the check draws
     the sketch's 168.6 mW at one node in the middle of each supply pin
     shape; a tool limit, for which `make ir-partition-feed` stands in and
     passes (VDD 7.32 mV or 1.045%, VSS 7.73 mV or 1.105%, limit 2.0%);
-  - levels: the sketch's own run is OPEN.
+  - levels: the sketch's own run was OPEN, and is not PASS on its ECO build
+    either.
 - **Causes found and fixed in the top's ECO** (`runs/top_eco_1.rst`): the
   ECO's timing view had lost the parasitics of 54 clock nets that share a
   name with their buffer (the partition feeds among them), so it read lane
@@ -97,10 +104,9 @@ below). The build folder at the end of this work is that build.
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
   session on this machine.
-- CI (`.ci/run`) passed at commit ee7d087 in a fresh clone with an empty
-  home folder in 27 minutes ("ci: 9 passed, 0 failed"); the commits after it
-  change the top's routing ECO script, which CI does not run, and text in
-  `signoff/pending`, `runs/` and this file.
+- CI (`.ci/run`) passed at commit ffd1bbb in a fresh clone with an empty
+  home folder in 24.5 minutes ("ci: 9 passed, 0 failed"); CI runs the flow
+  through global placement, so the ECO scripts are not part of it.
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
@@ -124,10 +130,10 @@ below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps; top +12.0 ps; flat -6.56 ps (top into lane 0) | "make signoff" run of 2026-12-25 at commit ee7d087 (sign-off and `make flat-timing`) | met at every level; open in flat timing |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps (+3.8 ps on its clock ECO build of commit 1577c24, `signoff --only clocks,slack`); top +12.0 ps; flat -6.56 ps (top into lane 0) | "make signoff" run of 2026-12-25 at commit ee7d087 (sign-off and `make flat-timing`) | met at every level; open in flat timing |
 | Accept loop, flat | setup met in flat timing | +210.43 ps worst (into u_lane0) at SS | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Bank read-modify-write loop | one cycle | +26.83 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met (estimate) |
-| Hold at SS and FF, 8 ps | met | lane +7.7 ps, sketch +1.7 ps and top +2.6 ps beyond the 8 ps uncertainty, every corner and mode; flat -7.66 ps at FF (lane 0 into the hot-set table) | "make signoff" run of 2026-12-25 at commit ee7d087 | met at every level; open in flat timing |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps, sketch +1.7 ps (-12.6 ps at FF on 8 endpoints on its clock ECO build of commit 1577c24) and top +2.6 ps beyond the 8 ps uncertainty, every corner and mode; flat -7.66 ps at FF (lane 0 into the hot-set table) | "make signoff" run of 2026-12-25 at commit ee7d087 | met at every level in that run; open on the sketch's ECO build and in flat timing |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +774.11 ps at SS, hold +12.53 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 | "make signoff" run of 2026-12-25 at commit ee7d087 | met |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
