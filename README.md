@@ -206,7 +206,11 @@ takes clock buffers of the launching path as setup candidates (it swapped
 five of the sketch's leaf buffers to SLVT) and passes over cells whose
 names hold a bus index; the top's own script fixes both, and the partitions
 take it up at their next build, since any change to a partition's database
-sends the top back to its tree. The top's last router marker sat on the
+sends the top back to its tree. The sketch's clock ECO decides its clock buffer swaps in a view without
+sign-off's 10% derate on the typical-only macro views and before its own
+route, so it passed swaps that left hold 12.6 ps short at FF; its next build
+needs that derate and a margin in the swap search, and a hold check after
+the route. The top's last router marker sat on the
 first M6 track beside lane 3's obstruction; the routing ECO clears that
 edge only where a marker is, so the next top build should keep every
 partition edge clear before its first detailed route.
