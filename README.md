@@ -55,7 +55,10 @@ below). Since then the sketch's clock ECO was built by `make` at commit
   band.
 - **The top's build predates the sketch's ECO.** Its stages up to the ECO
   are the `make` build of commits cc24435 and 7e85905; its GDS stage ran
-  again at commit d475f32 on the sketch of build 8705325. With the sketch's
+  again at commit d475f32 on the sketch of build 8705325. A stopped `make`
+  had rewritten the stamps of its route and ECO stages; they were computed
+  again from the same inputs and those databases were marked current by
+  hand, not rebuilt. With the sketch's
   new views, the next `make` rebuilds the top from its tree, now with M6
   kept clear along every partition edge before its first detailed route.
   The figures below are from the top run at 7e85905.
