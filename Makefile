@@ -125,6 +125,8 @@ BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES_$(1)) 'DONT_USE_CELLS=$(DONT_USE)'
 BACKEND_RESULTS = build/$(1)/backend/results/asap7/$(1)/base
 FINAL_SCRIPTS := flow/scripts/upper_layer_rc.tcl
+# The last ECO stage of a level: hold where it has a hold ECO, else eco
+LAST_ECO = $(if $(wildcard flow/$(1)/hold_eco.tcl),hold,eco)
 # A level may decide its timing ECO with a script of its own
 ECO_TIMING = $(firstword $(wildcard flow/$(1)/eco_timing.tcl) flow/backend/eco_timing.tcl)
 CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_lane.tcl flow/backend/post_cts_lane.tcl
@@ -162,7 +164,12 @@ build/$(1)/eco.hash: build/$(1)/route.hash $(call ECO_TIMING,$(1)) flow/backend/
 		$(wildcard flow/$(1)/eco_route*.tcl) FORCE
 	$$(hash_inputs)
 
-build/$(1)/final.hash: build/$(1)/eco.hash $(FINAL_SCRIPTS) FORCE
+# A level may check hold on the ECO's routed result in a stage of its own
+# (flow/LEVEL/hold_eco.tcl); the GDS then starts from it
+build/$(1)/hold.hash: build/$(1)/eco.hash $(wildcard flow/$(1)/hold_eco*.tcl) FORCE
+	$$(hash_inputs)
+
+build/$(1)/final.hash: build/$(1)/$(call LAST_ECO,$(1)).hash $(FINAL_SCRIPTS) FORCE
 	$$(hash_inputs)
 
 build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
@@ -187,9 +194,17 @@ build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.odb $$@
 	cp $(call BACKEND_RESULTS,$(1))/5_eco.sdc build/$(1)/eco.sdc
 
-build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/eco.odb
-	cp build/$(1)/eco.odb $(call BACKEND_RESULTS,$(1))/5_route.odb
-	cp build/$(1)/eco.sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
+build/$(1)/hold.odb: build/$(1)/hold.hash build/$(1)/eco.odb
+	cp build/$(1)/eco.odb $(call BACKEND_RESULTS,$(1))/5_eco.odb
+	cp build/$(1)/eco.sdc $(call BACKEND_RESULTS,$(1))/5_eco.sdc
+	rm -f $(call BACKEND_RESULTS,$(1))/5_hold.odb $(call BACKEND_RESULTS,$(1))/5_hold.sdc
+	$(call BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_hold_eco
+	cp $(call BACKEND_RESULTS,$(1))/5_hold.odb $$@
+	cp $(call BACKEND_RESULTS,$(1))/5_hold.sdc build/$(1)/hold.sdc
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/$(call LAST_ECO,$(1)).odb
+	cp build/$(1)/$(call LAST_ECO,$(1)).odb $(call BACKEND_RESULTS,$(1))/5_route.odb
+	cp build/$(1)/$(call LAST_ECO,$(1)).sdc $(call BACKEND_RESULTS,$(1))/5_route.sdc
 	$(call BACKEND,$(1)) do-finish do-gds
 	for file in gds v spef sdc; do \
 		cp $(call BACKEND_RESULTS,$(1))/6_final.$$$$file build/$(1)/final.$$$$file || exit 1; \
@@ -201,11 +216,12 @@ layout-check-$(1): build/$(1)/final.odb
 	CHECK_LEVEL=$(1) CHECK_DATABASE=build/$(1)/final.odb \
 		openroad -exit -no_splash scripts/check_layout.tcl
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) hold-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 eco-$(1): build/$(1)/eco.odb
+hold-$(1): build/$(1)/hold.odb
 final-$(1): build/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
