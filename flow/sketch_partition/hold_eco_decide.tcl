@@ -100,7 +100,8 @@ proc measure {} {
     foreach corner $corners {
       set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
     }
-    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$target * 1e-12}] \
+    # find_timing_paths reads its slack bound in the user's time unit
+    foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]] \
                         -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_full_name [$path_end pin]]
       set ::endpoint_pins($pin) [$path_end pin]
