@@ -17,18 +17,18 @@ lane_partition,wire_length_um,98023.2
 sketch_partition,bench_latency_cycles,7
 sketch_partition,bench_tuples_per_cycle_uniform,3.808
 sketch_partition,bench_tuples_per_cycle_zipf,3.749
-sketch_partition,cell_area_um2,13428
+sketch_partition,cell_area_um2,13442.3
 sketch_partition,core_area_um2,32472.6
 sketch_partition,die_area_um2,33475.7
 sketch_partition,excepted_endpoints,0
 sketch_partition,exceptions,2
-sketch_partition,hold_slack_ns,-0.019179
+sketch_partition,hold_slack_ns,0.003107
 sketch_partition,period_ns,1.176
-sketch_partition,power_mw,168.644
-sketch_partition,setup_slack_ns,0.010429
+sketch_partition,power_mw,168.647
+sketch_partition,setup_slack_ns,0.003771
 sketch_partition,synth_cells,77620
 sketch_partition,timed_endpoints,53962
-sketch_partition,wire_length_um,829187
+sketch_partition,wire_length_um,829036
 skew_partitioner,bench_latency_cycles,7
 skew_partitioner,bench_tuples_per_cycle_uniform,3.808
 skew_partitioner,bench_tuples_per_cycle_zipf,3.749
