@@ -43,8 +43,13 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Add the nets of pins that an earlier try found no access point for
-# A pin is written as the router names it, INSTANCE/PIN with escapes.
+# Add the nets of the instances whose pins an earlier try found no access
+# point for
+# A pin is written as the router names it, INSTANCE/PIN with escapes. Routing
+# the pin's own net again does not give it an access point (the second try
+# of the first build with neighbours stopped on the same pin), and the
+# block's own router found one once every net of the instance was routed
+# again, so every signal net of the instance is routed again.
 set file [open $::env(ECO_EXTRA_PINS)]
 while {[gets $file line] >= 0} {
   set pin [lindex $line 0]
@@ -53,8 +58,11 @@ while {[gets $file line] >= 0} {
   if {$instance eq "NULL"} {
     error "ECO scratch: no instance for $pin"
   }
-  set net [[$instance findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if {$net ne "NULL" && $net ni $changed && ![$net isSpecial]} {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $net in $changed} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
