@@ -112,13 +112,33 @@ the rest), and three fail:
 
 Each stands in ``signoff/pending`` with its figure.
 
-Next: routing the clock ECO with its neighbours as regular wiring
+Trial: routing the clock ECO with its neighbours as regular wiring
 -----------------------------------------------------------------
 
-``eco_route_scratch.tcl`` now keeps as regular wiring every net with a wire
-shape on the layer of a routed net's global route guide, within 0.5 um
-(tiles of 1 um), so that the router checks all its rules against them and
-may move them; only the nets farther away are held as special wiring. The
-neighbours that the router moved go back with the routed nets. This change
-has not yet run in a make build; the trial below ran the scratch session
-alone on the DEF and net list of the make build of commit 1577c24.
+Commits a7d0244 and 539cb95 changed the clock ECO's scratch session to keep
+as regular wiring every net with a wire shape on the layer of a routed
+net's global route guide, within 0.5 um (tiles of 1 um), so that the router
+checks all its rules against them and may move them; only the nets farther
+away were held as special wiring. The new cells had a site of padding on
+each side, and a pin without an access point (DRT-1231) sent its nets to the
+routed nets in the next try. ``make views-sketch_partition`` ran in a second
+work tree with a copy of the sketch's build folder up to its route:
+
+- 42,325 of about 105,000 nets stayed regular wiring and 63,262 were held;
+  the session's memory rose to 30.7 GB (14 GB before);
+- the first try stopped on DRT-1231 at the scan enable pin of
+  ``gen_row[2].gen_bank[4].u_bank.gen_return[3].held_count[29]``, the same
+  pin as in the block's own router before; the second try routed that net
+  again and passed it, and stopped on the scan enable pin of
+  ``gen_row[1].gen_bank[3].u_bank.gen_return[1].held_tag[3]``; the third
+  routed every signal net of both instances again and ran on;
+- the router did not converge: 7,094 violations after the first iteration,
+  then 1,489, 1,392, 1,297 and 1,286 from the fifth to the eighth
+  iteration, where the run was stopped (about 25 minutes of routing). No
+  report of the markers was written, so their kinds were not read.
+
+The flow is back at the scratch session of commit 1577c24, which the build
+folder's sketch comes from. Open for the next build: the neighbours of the
+rerouted nets must be legal against the new wires without being held as
+special wiring, and the router must converge; the markers of a stopped trial
+must be written (``-drc_report_iter_step``) so that their kinds can be read.
