@@ -37,11 +37,11 @@ skew_partitioner,core_area_um2,70387.1
 skew_partitioner,die_area_um2,71621.6
 skew_partitioner,excepted_endpoints,639
 skew_partitioner,exceptions,18
-skew_partitioner,hold_slack_ns,0.002646
+skew_partitioner,hold_slack_ns,0.002888
 skew_partitioner,max_delays_ns,13.602
 skew_partitioner,period_ns,1.176
-skew_partitioner,power_mw,197.468
-skew_partitioner,setup_slack_ns,0.011965
+skew_partitioner,power_mw,197.51
+skew_partitioner,setup_slack_ns,0.00293
 skew_partitioner,synth_cells,22693
 skew_partitioner,timed_endpoints,21345
-skew_partitioner,wire_length_um,364976
+skew_partitioner,wire_length_um,365107
