@@ -63,3 +63,6 @@ skew_partitioner_eco_2,skew_partitioner,eco_1 again from make at commit 7e85905 
 sketch_partition_eco_1,sketch_partition,routing ECO with 12 clock leaf buffers and 15 clock buffer swaps routed by the block's own detailed router from make at commits eb644d2 and 5ff8b78 (64 iterations each; 1 h 11 min at 12 threads; 37.4 GB; runs/sketch_clock_eco_1.rst); not used,not read,not read,not read,0,2766 then 344 (router),not read
 sketch_partition_eco_trial_scratch,sketch_partition,the same edits routed in a scratch session with every other net held (trial outside the flow on the make-built eco.odb; 7 min at 8 threads; 14 GB; signoff --only clocks slack),+10.4 (sign-off SS),not read,-21.8 (sign-off FF; 7 scan inputs behind the new buffers),0,0 (router),not read
 sketch_partition_eco_2,sketch_partition,clock ECO routed in a scratch session with scan input delay chains from make at commit 1577c24 (12 leaf buffers; 15 swaps; 196 delay cells; 644 nets routed to 0 markers; ECO stage 52 min beside a CI run; signoff --only clocks slack: clock slew 56.4 ps; port skew 52.8 ps),+3.8 (sign-off SS),not read,-12.6 (sign-off FF; 8 endpoints),0,0 (router),not read
+sketch_partition_hold_eco_1,sketch_partition,hold ECO stage after the clock ECO from make at commit 7b252db (17 threshold voltage swaps in 17 trials; 26 min 30 s at 8 threads; whole signoff: routing 418 and DRC markers of the clock ECO; IR VSS 1.0021%),+3.8 (sign-off SS),not read,+3.1 (sign-off FF),0,418 (sign-off routing),13442
+sketch_partition_eco_trial_neighbours,sketch_partition,clock ECO scratch route with the routed nets' 42325 neighbours as regular wiring (make in a second work tree at commit 539cb95; stopped at the eighth iteration; 30.7 GB),not read,not read,not read,0,1286 (router),not read
+skew_partitioner_rebuild_7,skew_partitioner,make from the clock tree at commit 7b252db on the hold ECO sketch's views (route 57 min; ECO 44 min; 473 swaps; whole signoff),+2.9 (sign-off SS),not read,+2.9 (sign-off FF),0,2 (sign-off routing; net12971),4256

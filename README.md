@@ -15,94 +15,71 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. The partitions were built by `make` from
-committed files at commits a56edbc to 8705325 (`runs/rebuild_3_both_routes.rst`,
-`runs/sketch_macro_clock_drivers.rst`). The top was built by `make` from
-synthesis to detailed route at commit cc24435 (`runs/top_rebuild_6.rst`),
-and its ECO and GDS stages again at commit 1118864 with the top's own timing
-and routing ECO (`runs/top_eco_1.rst`). `make signoff`
-(`scripts/signoff_all.sh`) then ran on that build folder at commit ee7d087
-on 2026-12-25 with every stage up to date, so nothing was rebuilt: it ran
-`signoff` whole on all three levels with `--record` and the project's own
-checks. The figures below come from that run unless a row names another.
-After it, the top's ECO and GDS stages ran once more at commit 7e85905, whose
-routing ECO keeps lane 3's edge clear beside the last router marker; a whole
-`signoff` run of the top, `make flat-timing`, `make layout-check-skew_partitioner`
-and `make ir-partition-feed` ran on that build (the "top run at 7e85905"
-below). Since then the sketch's clock ECO was built by `make` at commit
-1577c24 (below), so the build folder holds that sketch beside the top of
-7e85905, whose tree was balanced to the sketch's earlier views.
+The design is **not signed off**. The build folder holds, all from `make`
+on committed files: the lane of commits a56edbc to 8705325
+(`runs/rebuild_3_both_routes.rst`); the sketch of commit 7b252db (its tree
+and route of build 8705325, the clock ECO of commit 1577c24 and the hold ECO
+of commit 7b252db); and the top of commit 7b252db, rebuilt from its clock
+tree on that sketch's views. `make` at commit 8480b04 or later rebuilds
+nothing of it. On 2026-12-26 `signoff` ran whole on the sketch and on the
+top (`--record`, `build/signoff_all/LEVEL`), and the project's own checks
+ran on that build; the figures below come from those runs unless a row
+names another.
 
-- **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d),
-  setup +6.6 ps, hold +7.7 ps, cell area 2,859.4 um2.
-- **Sketch clock ECO: clocks closed, hold at FF open.** The sketch's ECO
-  stage now has a routing ECO of its own (`flow/sketch_partition/eco_route.tcl`,
-  `runs/sketch_clock_eco_1.rst`): 12 leaf buffers for clock slew, 15 clock
-  buffer swaps for port register skew, 196 delay cells on the 42 scan inputs
-  behind the new buffers, and a route of the changed nets in a scratch
-  session with every other net held (0 router markers). The build folder's
-  sketch is the `make` build of commit 1577c24. `signoff run --only
-  clocks,slack` on it (2026-12-26): clock slew 56.4 ps at TT (limit 60 ps)
-  and port register skew 52.8 ps (limit 58.8 ps) pass; setup +3.8 ps at SS;
-  hold +1.3 ps at TT and -12.6 ps at FF on 8 endpoints (a port register's D
-  input and four macro inputs behind leaves that the swaps made faster). The
-  rest of the sketch's sign-off has not run on this build. Before it (build
-  8705325, `make signoff` of 2026-12-25) the sketch was OPEN on clocks alone:
-  clock slew 133.7 ps on 20 pins and port register skew 64.7 ps on 3 of 597
-  port registers; setup +10.4 ps, hold +1.7 ps, IR 0.76% VDD and 0.93% VSS,
-  DRC, LVS, gate simulation (24 of 24) and mutants passed;
-  `make layout-check-sketch_partition` read 59.1% utilization, over its 58%
-  band.
-- **The top's build predates the sketch's ECO.** Its stages up to the ECO
-  are the `make` build of commits cc24435 and 7e85905; its GDS stage ran
-  again at commit d475f32 on the sketch of build 8705325. A stopped `make`
-  had rewritten the stamps of its route and ECO stages; they were computed
-  again from the same inputs and those databases were marked current by
-  hand, not rebuilt. With the sketch's
-  new views, the next `make` rebuilds the top from its tree, now with M6
-  kept clear along every partition edge before its first detailed route.
-  The figures below are from the top run at 7e85905.
-- **Top: routed, not signed off.** In the top run at 7e85905, 28 checks
-  pass, timing among them: setup +12.0 ps and hold +2.6 ps in both modes at
-  SS, TT and FF, port register skew, clock slew and the electrical limits
-  within bounds, routing with no marker, and design, bench, coverage,
-  mutants, gate simulation, equivalence, crossings, DRC, LVS, power and
-  grid. Its verdict was FAIL on levels alone, because that run's output
-  folder sat beside partition runs from before an RTL change; the levels
-  check run alone beside the `make signoff` partition runs (same GDS and
-  RTL) reads OPEN. Two items stayed open, each listed in `signoff/pending`:
-  - ir: 11.91% on VDD and 9.64% on VSS at the sketch, where the check draws
-    the sketch's 168.6 mW at one node in the middle of each supply pin
-    shape; a tool limit, for which `make ir-partition-feed` stands in and
-    passes (VDD 7.32 mV or 1.045%, VSS 7.73 mV or 1.105%, limit 2.0%);
-  - levels: the sketch's own run was OPEN, and is not PASS on its ECO build
-    either.
-- **Causes found and fixed in the top's ECO** (`runs/top_eco_1.rst`): the
-  ECO's timing view had lost the parasitics of 54 clock nets that share a
-  name with their buffer (the partition feeds among them), so it read lane
-  3's launch clock 90 ps early and judged setup and hold on a wrong view.
-  With the nets renamed before extraction its worst setup and hold equal
-  sign-off's. The hold misses sat behind ICGx1 RVT clock gates that drive a
-  long wire to their branch; 23 gates moved to LVT, one to SLVT for the late
-  port register, and 501 threshold voltage swaps in all took setup from
-  -43.7 ps to +12.0 ps and hold from -21.6 ps to +2.6 ps. A routing ECO gave
-  the last slew driver a BUFx4f, and routed net12971 again with M6 kept
-  clear for 0.3 um along lane 3's east edge, which removed the router's
-  last marker (the `make signoff` run at ee7d087 still had it, moved 1.2 um
-  by a smaller obstruction).
-- **Flat timing (`make flat-timing`)** fails: the accept loop meets setup by
-  +210.43 ps and the bank loop by +26.83 ps at SS; the worst core path is
-  -6.56 ps at SS (the top's minimum tree into lane 0's collector, which the
-  top's own sign-off times through the lane's view and passes), hold
-  +12.01 ps at SS and -7.66 ps at FF (lane 0 into the hot-set table); core
-  skew 200.2 ps at SS (limit 100 ps), lane to sketch 161.8 ps (limit 50 ps).
-  The top run at 7e85905 reads the same figures.
-- `make layout-check-skew_partitioner` passes every check (also in the top
-  run at 7e85905, as does `make ir-partition-feed`). In the same
-  `make signoff` run the project's own checks xcheck, scan shift (final
-  netlists of all three levels), compare-traces, hot-index probe,
-  ir-partition-feed and both self-tests pass; layout-check fails on the
-  partitions' utilization.
+- **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d,
+  `make signoff` run of 2026-12-25 at commit ee7d087), setup +6.6 ps, hold
+  +7.7 ps, cell area 2,859.4 um2.
+- **Sketch partition: timing and clocks closed, FAIL on routing, DRC and
+  IR.** SIGNOFF FAIL, 24 checks pass: setup +3.8 ps at SS, hold +3.1 ps at
+  FF and +11.2 ps at TT in both modes, clock slew 56.4 ps (limit 60 ps), port
+  register skew 52.8 ps (limit 58.8 ps), electrical limits, gate simulation
+  (24 of 24), equivalence, LVS, mutants, power and grid. It fails on:
+  - routing: 418 markers, every one between a net that the clock ECO's
+    scratch session routed again and a net that it held as special wiring;
+    the router checks no end-of-line or corner rule against special wiring,
+    so its own count of 0 did not see them (`runs/sketch_hold_eco_1.rst`);
+  - DRC: M2.S.6, M3.S.6 and M4.S.2 markers around the clock ECO's new
+    buffers, of the same cause;
+  - IR: VSS 1.0021% (7.02 mV, limit 1%) at one of the two macro leaf
+    buffers that the hold ECO moved to SLVT (0.93% before).
+  The hold ECO (`flow/sketch_partition/hold_eco.tcl`, a stage of its own
+  after the clock ECO) took hold at FF from -12.6 ps on 8 endpoints to
+  +3.1 ps with 17 threshold voltage swaps; its session read the same
+  figures as sign-off on every endpoint. A trial that routed the clock ECO
+  with the rerouted nets' neighbours as regular wiring did not converge
+  (1,286 router violations from its fifth iteration) and was taken back;
+  the flow builds the scratch route of commit 1577c24.
+- **Top: timing and clocks closed, FAIL on routing and DRC.** SIGNOFF
+  FAIL, 25 checks pass: setup +2.9 ps and hold +2.9 ps in both modes at SS,
+  TT and FF, clocks (port register skew 51.2 ps, clock slew 38.4 ps),
+  electrical, crossings (10 of 10), LVS, gate simulation, equivalence,
+  mutants, coverage, power and grid. It fails on:
+  - routing: net12971 (from wire12974 north of lane 3 to wire12975 east of
+    it) keeps its M5 to M7 via stack 0.08 um from lane 3's M6 obstruction,
+    inside the 0.3 um M6 strip that the top's route now keeps clear along
+    every partition edge: one Metal Spacing marker and one Short with that
+    strip; the router left the same markers through every iteration of the
+    route and of the routing ECO;
+  - DRC: M2.S.6 1 and M3.S.6 9 markers, all inside the sketch's outline:
+    the sketch's own.
+  Open, on the pending list: ir (VDD 11.913%, VSS 9.643% at the sketch's
+  point load; a `tool:` row, tried again with the same figures;
+  `make ir-partition-feed` stands in) and levels (the sketch's run is FAIL).
+- **Flat timing** (`scripts/flat_timing.py`, the command of
+  `make flat-timing`, run directly since the build was current) fails: the
+  accept loop meets setup by +210.75 ps and the bank loop by +6.65 ps at
+  SS; the worst core path is -5.71 ps at SS (the top's minimum tree into
+  lane 0's collector, which the top's sign-off times through the lane's view
+  and passes), hold +11.21 ps at SS and -7.42 ps at FF (lane 0 into the
+  hot-set table, +2.9 ps in the top's sign-off); core skew 198.7 ps at SS
+  (limit 100 ps), lane to sketch 144.6 ps (limit 50 ps).
+- On the same build: `scripts/check_layout.tcl` passes every check of the
+  top (SLVT 6.5%, channels 10.776 to 10.800 um, pin order, layers, rails)
+  and fails the sketch's utilization (59.1% against 51% to 58%); the scan
+  shift simulation passes through every chain of the three final netlists;
+  `scripts/ir_partition_feed.py` (the command of `make ir-partition-feed`)
+  with the top's power from this sign-off passes: VDD 7.32 mV (1.046%), VSS
+  7.73 mV (1.105%), limit 2.0%.
 - `make signoff` has not been run end to end from an empty build folder:
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
@@ -133,31 +110,32 @@ below come from the runs recorded in `runs/`; each row names its source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +10.4 ps (+3.8 ps on its clock ECO build of commit 1577c24, `signoff --only clocks,slack`); top +12.0 ps; flat -6.56 ps (top into lane 0) | "make signoff" run of 2026-12-25 at commit ee7d087 (sign-off and `make flat-timing`) | met at every level; open in flat timing |
-| Accept loop, flat | setup met in flat timing | +210.43 ps worst (into u_lane0) at SS | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
-| Bank read-modify-write loop | one cycle | +26.83 ps from the macro read data at SS, flat (macro view typical only: estimate) | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met (estimate) |
-| Hold at SS and FF, 8 ps | met | lane +7.7 ps, sketch +1.7 ps (-12.6 ps at FF on 8 endpoints on its clock ECO build of commit 1577c24) and top +2.6 ps beyond the 8 ps uncertainty, every corner and mode; flat -7.66 ps at FF (lane 0 into the hot-set table) | "make signoff" run of 2026-12-25 at commit ee7d087 | met at every level in that run; open on the sketch's ECO build and in flat timing |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +774.11 ps at SS, hold +12.53 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
-| Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 | "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty | lane sign-off +6.6 ps; sketch +3.8 ps; top +2.9 ps; flat -5.71 ps (top into lane 0) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: "make signoff" run of 2026-12-25 at commit ee7d087) | met at every level; open in flat timing |
+| Accept loop, flat | setup met in flat timing | +210.75 ps worst (into u_lane0) at SS | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met |
+| Bank read-modify-write loop | one cycle | +6.65 ps from the macro read data at SS, flat (macro view typical only: estimate) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met (estimate) |
+| Hold at SS and FF, 8 ps | met | lane +7.7 ps, sketch +3.1 ps and top +2.9 ps beyond the 8 ps uncertainty, every corner and mode; flat -7.42 ps at FF (lane 0 into the hot-set table) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | met at every level; open in flat timing |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +773.79 ps at SS, hold +12.53 ps at FF, flat | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met |
+| Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
 | Size | about 115,000 cells | 150,510 from synthesis (sketch 77,644, lanes 12,542 each, top 22,698) | synthesis reports (top at commit 6b60d71, unchanged since) | over the estimate, not padded or cut |
-| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.6% | `make layout-check-LEVEL`, "make signoff" run of 2026-12-25 at commit ee7d087 | met on every level |
-| Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `make layout-check-LEVEL`, 2026-12-24 | open on both |
-| Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `make layout-check-skew_partitioner`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.5% | `scripts/check_layout.tcl` on the builds of commit 7b252db (lane: 2026-12-25) | met on every level |
+| Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `scripts/check_layout.tcl`, lane 2026-12-24, sketch 2026-12-26 | open on both |
+| Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `scripts/check_layout.tcl` on the top of commit 7b252db | met |
 | Outline | about 2.5:1 | 390.10 x 183.60 um (71,622 um2), 2.12:1, from the top's floorplan with the 6.48 um south strip | `make grt-skew_partitioner` at commit 2d6acbb | open |
 | Pin order | south edge, interleaved by lane, LSB first from the west | 832 of 832 in order | `make check-skew_partitioner` | met after placement |
-| Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `make layout-check-LEVEL`, "make signoff" run of 2026-12-25 at commit ee7d087 | met |
-| Core skew across the hierarchy | 100 ps | 200.2 ps at SS, 129.6 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | open |
-| Lane-to-sketch skew | 50 ps | worst pair 161.8 ps at SS, 112.9 ps at FF, flat | `make flat-timing`, "make signoff" run of 2026-12-25 at commit ee7d087 | open |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 0.93% VSS; top 11.91% VDD and 9.64% VSS at the sketch (the check's point load, listed as a tool limit; `make ir-partition-feed`: VDD 1.045%, VSS 1.105%, pass) | "make signoff" run of 2026-12-25 at commit ee7d087 | met on both partitions, open at the top |
-| Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the routed netlists | `make scan-shift` (final stage), "make signoff" run of 2026-12-25 at commit ee7d087 | met |
-| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; the top's mutants check passes | "make signoff" run of 2026-12-25 at commit ee7d087 | met on every level |
+| Routing layers | partitions M6, top M7, M8 and M9 power | partitions signal on M2 to M6; top signal on M2 to M7, mesh on M8 and M9; every net routed | `scripts/check_layout.tcl` on the builds of commit 7b252db | met |
+| Detailed routing | no marker | lane none; sketch 418 (the clock ECO, each against a net held as special wiring); top 2 (net12971 beside lane 3) | sign-off routing check, lane 2026-12-25, sketch and top 2026-12-26 | open on the sketch and the top |
+| Core skew across the hierarchy | 100 ps | 198.7 ps at SS, 129.6 ps at FF, flat | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | open |
+| Lane-to-sketch skew | 50 ps | worst pair 144.6 ps at SS, 102.0 ps at FF, flat | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | open |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 1.0021% VSS; top 11.913% VDD and 9.643% VSS at the sketch (the check's point load, listed as a tool limit; `scripts/ir_partition_feed.py`: VDD 1.046%, VSS 1.105%, pass) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | met on the lane; open on the sketch (VSS) and at the top |
+| Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the routed netlists | `scripts/scan_shift.py --stage final` on the builds of commit 7b252db | met |
+| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | met on every level |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
-| Gate simulation, equivalence, DRC, LVS, power | pass | all five pass on every level (LVS traces metal to the pins; the kit has no LVS deck) | "make signoff" run of 2026-12-25 at commit ee7d087 | met |
+| Gate simulation, equivalence, DRC, LVS, power | pass | gate simulation, equivalence, LVS and power pass on every level (LVS traces metal to the pins; the kit has no LVS deck); DRC passes on the lane and fails on the sketch and at the top (the sketch's clock ECO) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | open (DRC) |
 | Fairness ECO | second revision | not started | | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
@@ -209,14 +187,19 @@ takes clock buffers of the launching path as setup candidates (it swapped
 five of the sketch's leaf buffers to SLVT) and passes over cells whose
 names hold a bus index; the top's own script fixes both, and the partitions
 take it up at their next build, since any change to a partition's database
-sends the top back to its tree. The sketch's clock ECO decides its clock buffer swaps in a view without
-sign-off's 10% derate on the typical-only macro views and before its own
-route, so it passed swaps that left hold 12.6 ps short at FF; its next build
-needs that derate and a margin in the swap search, and a hold check after
-the route. The top's last router marker sat on the
-first M6 track beside lane 3's obstruction; the routing ECO clears that
-edge only where a marker is, so the next top build should keep every
-partition edge clear before its first detailed route.
+sends the top back to its tree. The sketch's clock ECO routes its changed nets in a scratch session with
+every other net held as special wiring; the router checks no end-of-line or
+corner rule against special wiring, which left 418 markers that sign-off
+reads (`runs/sketch_hold_eco_1.rst`), and the trial with the neighbours as
+regular wiring did not converge. The sketch's hold ECO moved two macro leaf
+buffers to SLVT, which takes VSS drop over 1% by 0.0021 points there; it
+judges hold, not IR. The top's route kept a 0.3 um M6 strip along every
+partition edge, and net12971 still sits inside it beside lane 3, so that
+strip is no cure; the top's mutants check leaves survivors 1, 10 and 27 of
+its full draw (two request queue hit and create terms of the sketch and one
+bit of the accept logic's count of other lanes) and 92 and 98 of its control
+draw (an output stage's skid flag and a request queue's blocked term), with
+no test written for them yet.
 
 ## Building and testing
 
@@ -230,7 +213,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make place` | every level through global and detailed placement, databases in `build/LEVEL/` |
 | `make check-LEVEL` | floorplan and scan targets on the placed level |
 | `make xcheck`, `make scan-shift` | four-state reset run on the RTL, scan shift through every chain of the placed netlists |
-| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | clock tree, global and detailed route, GDS and netlist, and a partition's timing views |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make hold-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | clock tree, global and detailed route, the timing (and the sketch's clock) ECO on the routed database, the sketch's hold ECO after it, GDS and netlist, and a partition's timing views |
 | `make layout-check`, `make flat-timing` | the targets of the routed levels that sign-off does not measure, and flat timing across the hierarchy |
 | `make compare-traces` | port traces of the sustained workloads against the frozen RTL |
 | `make hot-index-probe` | forces a lane's offer index beyond the hot set, without a hit (must pass unreported) and with one (must be reported) |
