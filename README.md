@@ -84,9 +84,10 @@ names another.
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
   session on this machine.
-- CI (`.ci/run`) passed at commit ffd1bbb in a fresh clone with an empty
-  home folder in 24.5 minutes ("ci: 9 passed, 0 failed"); CI runs the flow
-  through global placement, so the ECO scripts are not part of it.
+- CI (`.ci/run`) passed at commit 69d1b65 in a fresh clone with an empty
+  home folder in 26 minutes, beside a routing trial ("ci: 9 passed, 0
+  failed"); CI runs the flow through global placement, so the ECO scripts
+  are not part of it.
 
 The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
 compare-traces` names the commit, since a checkout may lack the tag): a
