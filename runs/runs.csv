@@ -66,3 +66,4 @@ sketch_partition_eco_2,sketch_partition,clock ECO routed in a scratch session wi
 sketch_partition_hold_eco_1,sketch_partition,hold ECO stage after the clock ECO from make at commit 7b252db (17 threshold voltage swaps in 17 trials; 26 min 30 s at 8 threads; whole signoff: routing 418 and DRC markers of the clock ECO; IR VSS 1.0021%),+3.8 (sign-off SS),not read,+3.1 (sign-off FF),0,418 (sign-off routing),13442
 sketch_partition_eco_trial_neighbours,sketch_partition,clock ECO scratch route with the routed nets' 42325 neighbours as regular wiring (make in a second work tree at commit 539cb95; stopped at the eighth iteration; 30.7 GB),not read,not read,not read,0,1286 (router),not read
 skew_partitioner_rebuild_7,skew_partitioner,make from the clock tree at commit 7b252db on the hold ECO sketch's views (route 57 min; ECO 44 min; 473 swaps; whole signoff),+2.9 (sign-off SS),not read,+2.9 (sign-off FF),0,2 (sign-off routing; net12971),4256
+sketch_partition_eco_trial_neighbours_truncated,sketch_partition,the neighbours trial with held special wire boxes of shape type COREWIRE (truncated ends) instead of NONE (scratch session alone on the DEF of the second work tree; 6 iterations; 29 min at 8 threads; 30 GB; not taken back),not read,not read,not read,0,90 (router),not read

@@ -137,6 +137,32 @@ work tree with a copy of the sketch's build folder up to its route:
   iteration, where the run was stopped (about 25 minutes of routing). No
   report of the markers was written, so their kinds were not read.
 
+A second run of the same session, stopped by ``-droute_end_iter 6`` so
+that it writes its markers (scratch folder, not in the flow, 34 min beside
+CI), ended at the same 1,286: 675 LEF58 end-of-line keep-out on M3, 322 on
+M4, 102 on M6, 167 end-of-line spacing on M3, and a few others, every one
+between two nets and spread over the lower half of the block; 1,464 of the
+42,325 neighbours had moved. A cause read from the router's source
+(``io::Parser::updateNetRouting`` in OpenROAD's detailed router): a special
+wire box of shape type NONE is read as a path with extended ends, half a
+width longer at each end than the wire it was copied from, so every held
+wire grows past its real line end, and a neighbour's line end beside it
+breaks an end-of-line rule that the router cannot mend, since the held wire
+is fixed. A box of any other shape type is read with truncated ends.
+
+A third run, the same session with the held wire boxes given shape type
+COREWIRE instead of NONE (one word in a copy of the script in a scratch
+folder, not in the flow; same DEF, 6 iterations, 29 min, 30 GB), converged
+much further: 5,900 violations after the first iteration, then 294, 196,
+101, 90 and 90. The 90 left are 46 end-of-line keep-out markers on M4, 15 on
+M3 and 6 on M2, 18 end-of-line spacing markers and 5 Metal Spacing markers,
+each between two nets, mostly in the lower 20 um of the block; 1,312 of the
+42,325 neighbours moved, and 1,972 nets would go back to the block. It was
+not taken back, built or signed off. The next build is to take: neighbours
+as regular wiring (the session of commit 539cb95), held boxes of a shape
+type with truncated ends, the full iteration count of the router, and a
+wider neighbour margin where markers stay at the edge of the neighbours.
+
 The flow is back at the scratch session of commit 1577c24, which the build
 folder's sketch comes from. Open for the next build: the neighbours of the
 rerouted nets must be legal against the new wires without being held as
