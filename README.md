@@ -48,7 +48,11 @@ names another.
   figures as sign-off on every endpoint. A trial that routed the clock ECO
   with the rerouted nets' neighbours as regular wiring did not converge
   (1,286 router violations from its fifth iteration) and was taken back;
-  the flow builds the scratch route of commit 1577c24.
+  the flow builds the scratch route of commit 1577c24. The cause found: a
+  held special wire box of shape type NONE is read by the router with
+  extended ends, half a width past the real line end; with boxes of another
+  shape type the same trial fell to 90 router violations in 6 iterations
+  (not built or signed off, `runs/sketch_hold_eco_1.rst`).
 - **Top: timing and clocks closed, FAIL on routing and DRC.** SIGNOFF
   FAIL, 25 checks pass: setup +2.9 ps and hold +2.9 ps in both modes at SS,
   TT and FF, clocks (port register skew 51.2 ps, clock slew 38.4 ps),
