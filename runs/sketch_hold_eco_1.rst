@@ -113,7 +113,7 @@ the rest), and three fail:
 Each stands in ``signoff/pending`` with its figure.
 
 Trial: routing the clock ECO with its neighbours as regular wiring
------------------------------------------------------------------
+------------------------------------------------------------------
 
 Commits a7d0244 and 539cb95 changed the clock ECO's scratch session to keep
 as regular wiring every net with a wire shape on the layer of a routed
