@@ -41,8 +41,10 @@ flow/pin_order.txt: FORCE
 
 # Stage inputs
 COMMON := flow/common.mk
-SYNTH_INPUTS_sketch_partition = $(sort $(wildcard rtl/lib/*.sv rtl/sketch/*.sv))
-SYNTH_INPUTS_lane_partition = $(sort $(wildcard rtl/lib/*.sv rtl/lane/*.sv))
+# The sources that each level's configuration reads
+SYNTH_INPUTS_sketch_partition = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv \
+	$(sort $(wildcard rtl/sketch/*.sv))
+SYNTH_INPUTS_lane_partition = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
 SYNTH_INPUTS_skew_partitioner = $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv)) \
 	$(foreach block,$(PARTITIONS),build/$(block)/abstract.hash)
 SYNTH_SCRIPTS := flow/scripts/synthesize.tcl flow/scripts/check_sdc.tcl flow/scripts/strict_sdc.tcl \

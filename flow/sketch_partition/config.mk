@@ -6,8 +6,9 @@ export DESIGN_NAME = sketch_partition
 export DESIGN_NICKNAME = sketch_partition
 
 # Sources
-export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv \
-                       $(filter-out rtl/lib/skew_partitioner_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
+# The library modules that the partition instantiates, so that a change to
+# another one (the top's reset synchronizer) never rebuilds it
+export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv \
                        $(sort $(wildcard rtl/sketch/*.sv))
 export SDC_FILE = constraints/sketch_partition/flow.sdc
 
