@@ -72,6 +72,7 @@ are high. The rules are those of the usual valid and ready stream:
   tuple at any edge.
 * The fabric may hold ``outL_ready`` low for any number of cycles. The lane
   then stops taking tuples once its pipeline is full, and no tuple is lost.
+  The other lanes are not held, except by a clear.
 
 Each lane returns exactly the tuples it took, each once, in the order it took
 them, with key and row ID unchanged. There is no order between lanes.
@@ -105,7 +106,8 @@ the number of cycles, counted over 20,000 cycles after 2,000 cycles of
 warm-up. Where run time requires, the measured window may be shortened to no
 less than 5,000 cycles, and the run record says so. Each workload must reach
 3.6 tuples per cycle. Splitters, group width and row IDs do not affect the
-figure.
+figure. The figure is promised for these two workloads only. Keys whose
+requests meet in one queue are accepted at a lower rate.
 
 Output fields
 -------------
@@ -160,7 +162,7 @@ offset is cleared.
 Offsets are cleared to 0:
 
 * For every entry in all four lanes, by a core reset, by a clear, and in the
-  cycle in which a new group width takes effect.
+  cycle in which a GROUP_WIDTH write takes effect, whatever its value.
 * For entry i in all four lanes, when a new key is written into entry i.
 
 A tuple that uses an offset in the cycle in which it is cleared keeps the old
@@ -218,8 +220,9 @@ where an invalid entry counts as 0.
 Table
 ~~~~~
 
-The table has ``HOT_ENTRIES`` entries of valid, key and 16-bit estimate. It
-applies offers by these rules:
+The table has ``HOT_ENTRIES`` entries of valid, key and 16-bit estimate.
+Which offers meet in one cycle is free. The table applies offers by these
+rules:
 
 * A hit offer refreshes entry i only when entry i still holds the offered key,
   and then stores the larger of its stored and offered estimates. Otherwise it
@@ -286,11 +289,12 @@ Splitter write during traffic                The new value reaches all four lane
                                              lane the tuples that use it follow, in output order, all tuples
                                              that use the old value. A tuple taken after the write's OKAY
                                              response uses the new value.
-Group-width write during traffic             As for a splitter. In the cycle the new width takes effect, every
-                                             offset of all four lanes is cleared.
+Group-width write during traffic             As for a splitter. In the cycle the write takes effect, whatever
+                                             its value, every offset of all four lanes is cleared.
 Clear during traffic                         See Clear below.
-Two CLEAR writes                             A CLEAR write while a clear runs is taken with OKAY. When STATUS
-                                             next reads idle, the table is empty and every counter is zero.
+Two CLEAR writes                             A CLEAR write while a clear runs is taken with OKAY and joins that
+                                             clear. When STATUS next reads idle, the table is empty and every
+                                             counter is zero.
 Table read-back during traffic               Each read returns the word as it stood in one cycle during the
                                              access.
 AHB-Lite access meeting a core reset         Ends with OKAY when the core executed it before the reset reached
@@ -313,13 +317,15 @@ Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned addresses are legal.
 Any other size, an unaligned address, an unmapped address, a write to a
 read-only register and a read of the write-only register end with an ERROR
 response and do not reach the core. An ERROR response takes two cycles, first
-``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. An access that
+does not reach the core gets it without wait states.
 
 A legal access crosses into the core and back, and ``ahb_hreadyout`` stays
 low, with ``ahb_hresp`` low, until the core has executed it. It then completes
-with OKAY, and a read returns its data on ``ahb_hrdata`` in that cycle. A legal
-access has between 2 and 12 wait states. The first access after a fabric reset
-can have up to 4 more. ``ahb_hrdata`` is undefined for writes and errors.
+with OKAY, and a read returns its data on ``ahb_hrdata`` in that cycle. At the
+function-mode clocks a legal access has between 2 and 12 wait states, also
+when it meets a core reset. The first access after a fabric reset can have up
+to 4 more. ``ahb_hrdata`` is undefined for writes and errors.
 
 Register map
 ~~~~~~~~~~~~
@@ -369,6 +375,9 @@ is done. During a clear:
 * Tuples accepted before the clear complete and leave normally.
 * Once the queues, return slots, collectors and offers have drained, all 64
   words of the 24 counter macros are written to zero, which takes 64 cycles.
+  A clear also waits for the tuples that the sketch accepted before it to
+  move on in their lanes, so it does not end while an output held low keeps
+  such a tuple back.
 
 The clear is then done. The sketch accepts again, and the waiting tuples are
 counted in the cleared sketch. No tuple is lost or duplicated. To know exactly
@@ -414,16 +423,17 @@ Tuple ports in and after a core reset
 ``inL_ready`` is low in every cycle in which the synchronized core reset is
 asserted. It falls as soon as ``core_rst_n`` falls, without waiting for a
 clock edge, and stays low through the first two ``core_clk`` edges at which
-``core_rst_n`` is high. No tuple is taken in that time.
+``core_rst_n`` is high. ``inL_ready`` rises right after the second of those
+edges. No tuple is taken in that time.
 
 ``outL_valid`` falls at the first ``core_clk`` edge after ``core_rst_n``
 falls. A transfer completed at that edge delivers its tuple normally. Every
 other tuple taken before the reset and not yet delivered is discarded and
 never appears at an output.
 
-After ``core_rst_n`` rises, ``inL_ready`` rises within a few cycles, but the
-clear that follows the reset holds the tuples in the lanes while the 64 words
-of the macros are zeroed. The first output transfer can complete at most 100
+After ``core_rst_n`` rises, ``inL_ready`` rises as above, but the clear that
+follows the reset holds the tuples in the lanes while the 64 words of the
+macros are zeroed. The first output transfer can complete at most 100
 ``core_clk`` cycles after ``core_rst_n`` rises, when tuples are offered from
 the first cycle and ``outL_ready`` is high.
 
