@@ -45,9 +45,10 @@ requirement was eased. Tests are bench runs named by their ``test=`` plusarg.
        cycle key C, using the minimum computed before A was written, evicts A
        while the other entries stay empty.
      - Medium
-     - Entries written within the minimum tree's latency are excluded from the
-       choice, and a replacement is made only when the offer exceeds the
-       victim's current stored estimate.
+     - Entries replaced within the minimum tree's latency are excluded from
+       the choice. An entry refreshed in that time stays a victim, and a
+       replacement is made only when the offer exceeds the victim's current
+       estimate, after any refresh of the same cycle.
      - ``test=hotset`` (``HOT_ENTRIES`` distinct keys fill the empty table),
        reference model
    * - 4

@@ -237,10 +237,11 @@ rules:
   offered estimate exceeds that entry's current stored estimate. The new key
   is stored as valid with the offered estimate.
 * The least entry is found by a pipelined minimum tree, whose choice lags the
-  table by two cycles. When that entry was written (replaced, or refreshed to
-  a larger estimate) within those two cycles, no replacement is made and the
-  candidate is dropped. Two replacements close together therefore never take
-  the same entry.
+  table by two cycles. When that entry was replaced within those two cycles,
+  no replacement is made and the candidate is dropped. Two replacements close
+  together therefore never take the same entry. An entry refreshed within
+  those two cycles can still be taken, and only when the offered estimate
+  exceeds its refreshed estimate.
 
 It follows that an entry's estimate never falls while it holds a key, and the
 least entry is replaced only by a larger estimate. From an empty table,

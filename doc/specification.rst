@@ -96,6 +96,7 @@ Name              Kind                                           Function mode  
                                                                  8 ps hold uncertainty
 ``core_rst_n``    Core reset, active low                         asserted asynchronously,
                                                                  two-stage synchronizer
+                                                                 on both edges
 ``fabric_rst_n``  AHB-Lite HRESETn, active low                   deasserted synchronously
                                                                  to ``fabric_clk``
 ``scan_en``       Scan shift enable                              0                           1
@@ -114,6 +115,14 @@ and can take an access in the first cycle after it. Only its copy into the core
 domain passes a synchronizer. In ``test_mode`` both synchronizers are bypassed,
 so that the reset pin controls reset during scan capture.
 
+The core reset is synchronized on assertion as well as on release, so every
+core flop takes it at the same clock edge as a timed register path, and each
+partition takes it one cycle later through its retiming flop. A register
+write executed before that edge therefore reaches every lane, and one
+executed after it never does. Only the top's tuple port stages also take the
+pin itself, so that ``inL_ready`` falls at once and ``outL_valid`` at the
+first edge.
+
 A core reset starts a sketch clear. The accept stays low while all 64 words of
 the 24 macros are written to zero, so the sketch never counts from power-up
 contents. Each reset's effect at the ports, and its exit latency, are in the
@@ -128,12 +137,12 @@ clears. The table adds up the cycles for each.
 =============================  ================================================  ==================
 Reset                          What it must cover                                Minimum low time
 =============================  ================================================  ==================
-``core_rst_n``, core side      Synchronizer (2) and lane retiming flop (1).      16 ``core_clk``
-                               An AHB request toggle launched up to 3
-                               ``fabric_clk`` cycles (7.5 ns, 7 core cycles)
-                               after the reset falls, before the fabric sees
-                               the core-in-reset flag. Its synchronizer into
-                               the core (3), so the request follower is
+``core_rst_n``, core side      Synchronizer (2 and 1 for sampling), so the       16 ``core_clk``
+                               core is in reset. An AHB request toggle
+                               launched up to 3 ``fabric_clk`` cycles (7.5 ns,
+                               7 core cycles) after that, before the fabric
+                               sees the core-in-reset flag. Its synchronizer
+                               into the core (3), so the request follower is
                                loaded after the last toggle. Margin of 3.
 ``core_rst_n``, fabric side    Synchronizer of the core-in-reset flag (2 and     6 ``fabric_clk``
                                1 for sampling), then the two-cycle ERROR
@@ -243,9 +252,14 @@ The hot-set table holds ``HOT_ENTRIES`` entries of key, 16-bit estimate and
 valid, with a master CAM and a pipelined minimum tree that broadcasts the least
 estimate to the lanes. A replacement takes the first empty entry, found in one
 cycle from the valid bits. Only a full table uses the tree, whose choice lags
-the table by two cycles, so its least entry is skipped when it was written
-within that time. Each replacement is broadcast to the lanes from the same
-signals that write the entry. Its refresh and replacement rules are given in
+the table by two cycles, so its least entry is skipped when it was replaced
+within that time. A refresh only raises an estimate, so an entry refreshed in
+that time is still taken, when the candidate exceeds its estimate after any
+refresh of the same cycle. Every miss is searched in the CAM, and a miss of a
+key that the table holds, or that a replacement of the last two edges
+entered, refreshes that entry. Only the other misses compete for the one
+replacement of a cycle, round-robin over the lanes. Each replacement is
+broadcast to the lanes from the same signals that write the entry. Its refresh and replacement rules are given in
 the interface specification.
 
 An AHB-Lite access crosses into the core by a request toggle, with its address

@@ -176,7 +176,7 @@ class Partitioner:
         self.table_key = [0] * HOT_ENTRIES
         self.table_estimate = [0] * HOT_ENTRIES
         self.table_index = {}
-        self.table_written = [-TREE_LATENCY - 1] * HOT_ENTRIES
+        self.table_replaced = [-TREE_LATENCY - 1] * HOT_ENTRIES
         self.replace_pointer = 0
         self.least_estimate = 0
         self.cam_write = None
@@ -196,16 +196,20 @@ class Partitioner:
             key, estimate, hit, index = offer
             if hit and self.table_valid[index] and self.table_key[index] == key:
                 refresh[index] = max(refresh.get(index, 0), estimate)
+            elif key in self.table_index:
+                held = self.table_index[key]
+                refresh[held] = max(refresh.get(held, 0), estimate)
             else:
                 misses[lane] = offer
 
-        # least entry not written within the tree latency
+        # least entry not replaced within the tree latency, after this cycle's refreshes
         victim = None
         victim_estimate = 0
         for index in range(HOT_ENTRIES):
-            if cycle - self.table_written[index] <= TREE_LATENCY or index in refresh:
+            if cycle - self.table_replaced[index] <= TREE_LATENCY:
                 continue
             value = self.table_estimate[index] if self.table_valid[index] else 0
+            value = max(value, refresh.get(index, 0))
             if victim is None or value < victim_estimate:
                 victim = index
                 victim_estimate = value
@@ -221,12 +225,6 @@ class Partitioner:
                     self.replace_pointer = (lane + 1) % LANES
                     break
 
-        # a replacement of a key already held refreshes it
-        if chosen is not None and chosen[0] in self.table_index:
-            index = self.table_index[chosen[0]]
-            refresh[index] = max(refresh.get(index, 0), chosen[1])
-            chosen = None
-
         previous = list(self.table_estimate) if self.checking else None
 
         # apply refreshes
@@ -234,7 +232,6 @@ class Partitioner:
             self.refreshes += 1
             if estimate > self.table_estimate[index]:
                 self.table_estimate[index] = estimate
-                self.table_written[index] = cycle
 
         # apply the replacement
         cam_write = None
@@ -248,7 +245,7 @@ class Partitioner:
             self.table_key[victim] = key
             self.table_estimate[victim] = estimate
             self.table_index[key] = victim
-            self.table_written[victim] = cycle
+            self.table_replaced[victim] = cycle
             self.replacements += 1
             cam_write = (victim, key)
 
@@ -263,10 +260,10 @@ class Partitioner:
 
     def check_victim(self, victim, estimate):
         cycle = self.cycle
-        candidates = [index for index in range(HOT_ENTRIES) if cycle - self.table_written[index] > TREE_LATENCY]
+        candidates = [index for index in range(HOT_ENTRIES) if cycle - self.table_replaced[index] > TREE_LATENCY]
         values = [self.table_estimate[index] if self.table_valid[index] else 0 for index in candidates]
         victim_value = self.table_estimate[victim] if self.table_valid[victim] else 0
-        assert victim in candidates, f"victim {victim} was written within the tree latency at cycle {cycle}"
+        assert victim in candidates, f"victim {victim} was replaced within the tree latency at cycle {cycle}"
         assert victim_value == min(values), f"victim {victim} is not the least entry at cycle {cycle}"
         assert estimate > victim_value, f"replacement at cycle {cycle} does not exceed the victim"
 

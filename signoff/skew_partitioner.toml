@@ -44,11 +44,18 @@ reason = "scan flops are swapped in and chained by the flow after synthesis"
 
 # Core reset
 [[crossing]]
-scheme = "reset"
+scheme = "synchronizer"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+to = ["u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through the two-stage reset synchronizer u_core_reset_sync. Test mode bypasses it, so this structure holds in the function mode only."
+reason = "Asserted asynchronously, then asserted and released at core_clk edges through the two-stage synchronizer u_core_reset_sync, whose output every core flop takes as a timed register path. Test mode bypasses it, so this structure holds in the function mode only."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_input_stage*.out_valid", "u_input_stage*.skid_empty", "u_output_stage*.out_valid", "u_output_stage*.skid_empty"]
+modes = ["func"]
+reason = "The pin also resets the valid flags of the tuple port stages, so that outL_valid falls at the first core_clk edge and no tuple is taken once inL_ready has fallen with the pin (Skew partitioner interface, 'Tuple ports in and after a core reset'). A flag that samples the fall late is reset one edge later, before the synchronized reset reaches the lanes, and the tuples it holds are discarded either way. The SDC bounds these paths to one core_clk period."
 
 [[crossing]]
 scheme = "other"

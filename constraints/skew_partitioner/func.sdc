@@ -52,14 +52,17 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Fabric reset, released on fabric_clk and used there as a synchronous reset
-set_input_delay {*}$fabric -max 750 [get_ports fabric_rst_n]
+# Fabric reset, the AHB-Lite HRESETn, released on fabric_clk and used there as
+# a synchronous reset
+set_input_delay {*}$fabric -max 1100 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # Core reset
-# Asserted asynchronously into the reset synchronizer, so it has no clock.
-# The bound keeps its spread across the synchronizer's two flops within one
-# core cycle.
+# Asserted asynchronously, so it has no clock. It reaches the reset
+# synchronizer, the tuple port stages and, through logic alone, inL_ready.
+# The bound keeps each of these paths within one core cycle. The
+# synchronizer's output is a register path to every core flop and is timed
+# as such.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -85,6 +88,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[18]}]
 # and are sampled two core cycles after it, so one core period bounds them.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The fabric reset flag needs only to reach the core before the request
+# toggle that the same reset clears at the next fabric_clk edge, and the
+# toggle passes one core stage more. Bounding it to that edge, 2500 ps after
+# the reference edge, leaves 1400 ps after the 1100 ps input delay.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 
 # Core to fabric: acknowledge toggle, held read data and the core-in-reset
 # flag. The read data is held from before the acknowledge until the next

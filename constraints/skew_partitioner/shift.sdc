@@ -63,9 +63,10 @@ set_max_delay 6000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_
 # Crossings between the AHB-Lite slave and the core, bounded as in func
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# The fabric reset enters the core's reset synchronizer. In func its 750 ps
-# input delay leaves 426 ps of the 1176 ps bound to the path; here the same
-# 426 ps count from the shift input delay of 3000 ps.
-set_max_delay 3426 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+# The fabric reset enters the core's synchronizer of the fabric-reset flag.
+# In func its bound of one fabric_clk period leaves 1400 ps to the path after
+# the 1100 ps input delay; here the same 1400 ps count from the shift input
+# delay of 3000 ps.
+set_max_delay 4400 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

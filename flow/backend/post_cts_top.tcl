@@ -302,11 +302,7 @@ estimate_parasitics -placement
 # until their mean arrival is that much later. The hot-set table's refresh
 # flags end the lookup from the lanes' offer index (a 32-way select and a
 # 33-bit compare after a crossing of the sketch), and their own paths have
-# over 250 ps to spare after the tree. The search candidate key ends the
-# compare against the minimum tree's least estimate, which stands in the
-# south strip, and its own paths had 314 ps to spare after the tree; the
-# search candidate estimate ends the same compare, with 754 ps to spare on
-# its own paths.
+# over 250 ps to spare after the tree.
 proc register_mean {pins} {
   set total 0.0
   foreach pin $pins {
@@ -507,24 +503,28 @@ detailed_placement
 
 # Scan inputs that hold repair leaves short
 # The registers that capture late (TOP_REGISTER_SKEW) take their scan input
-# from chain neighbours clocked about 100 ps earlier. Repair left the search
-# key's scan inputs up to 69 ps short of hold (RSZ-0064) with over 1 ns of
-# setup to spare, so each scan input still short gets one delay buffer a
-# round, right at its pin.
+# from chain neighbours clocked about 100 ps earlier. Repair left such scan
+# inputs up to 69 ps short of hold (RSZ-0064) with over 1 ns of setup to
+# spare, so each scan input still short gets one delay buffer a round, right
+# at its pin.
 source flow/backend/scan_input_hold.tcl
 puts "Scan-input hold buffers: [scan_input_hold $::env(HOLD_SLACK_MARGIN)]"
 
-# Data inputs of the late search registers
-# These registers capture 100 ps late (TOP_REGISTER_SKEW). On the rebuilt top
-# their data inputs lost 24 ps of hold between the global route's repair and
-# sign-off (select_estimate to search_candidate_estimate, -14.3 ps at FF,
-# runs/top_rebuild_4.rst). A data input under LATE_REGISTER_HOLD_PS of hold
-# slack gets a delay buffer at its pin, a round at a time. Their setup paths
-# have over 300 ps to spare. Extra clock uncertainty on these registers
-# stalled the repair on their scan inputs instead (runs/top_rebuild_5.rst).
-set late_pins [get_pins -quiet {u_hot_set_table.search_candidate_key*/D u_hot_set_table.search_candidate_estimate*/D}]
+# Data inputs of the late registers
+# These registers capture 100 ps late (TOP_REGISTER_SKEW). On an earlier top
+# the late registers' data inputs lost 24 ps of hold between the global
+# route's repair and sign-off (-14.3 ps at FF, runs/top_rebuild_4.rst). A data
+# input under LATE_REGISTER_HOLD_PS of hold slack gets a delay buffer at its
+# pin, a round at a time. Extra clock uncertainty on these registers stalled
+# the repair on their scan inputs instead (runs/top_rebuild_5.rst).
+set late_pins {}
+foreach {pattern skew} [expr {[info exists ::env(TOP_REGISTER_SKEW)] ? $::env(TOP_REGISTER_SKEW) : ""}] {
+  foreach pin [get_pins -quiet $pattern/D] {
+    lappend late_pins $pin
+  }
+}
 if {![llength $late_pins]} {
-  error "no data input of the search candidate registers found"
+  error "no data input of the late registers found"
 }
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set late_buffers 0

@@ -18,8 +18,7 @@ export PRE_CTS_TCL = flow/backend/pre_cts_top.tcl
 export POST_CTS_TCL = flow/backend/post_cts_top.tcl
 export PARTITION_LATENCY = build/%LEVEL%/views/%LEVEL%_slow_latency.txt
 # Useful skew for the lookup from the lanes and the search key (post_cts_top.tcl)
-export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100 u_hot_set_table.search_candidate_key* 100 \
-	u_hot_set_table.search_candidate_estimate* 100
+export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100
 # Gated branches of the port registers more than this early are delayed
 # (post_cts_top.tcl)
 export PORT_GROUP_EARLY_PS = 20

@@ -10,15 +10,13 @@ module reset_synchronizer (
   logic stage1;
   logic stage2;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assert and release at clock edges
+  // The output is a synchronous reset, so both of its edges must come from a
+  // flop. An asynchronous clear would let each receiving flop take the
+  // assertion at its own edge.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // In test mode the pin controls reset during capture

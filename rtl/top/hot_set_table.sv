@@ -30,6 +30,8 @@ module hot_set_table
   // Replacement written at the most recent edge
   logic                                   last_valid;
   logic [HOT_INDEX_BITS-1:0]              last_index;
+  logic [LANE_BITS-1:0]                   last_lane;
+  logic [KEY_BITS-1:0]                    last_key;
 
   // Lookup stage
   logic [HOT_ENTRIES-1:0][KEY_BITS:0]     tagged_key;
@@ -44,62 +46,56 @@ module hot_set_table
   logic [LANES-1:0][COUNT_BITS-1:0]       select_estimate;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   select_index;
   logic [LANES-1:0]                       select_live;
-  logic [LANES-1:0]                       select_request;
-  logic [LANE_BITS-1:0]                   select_pointer;
-  logic                                   grant_found;
-  logic [LANE_BITS-1:0]                   grant_lane;
+  logic [LANES-1:0]                       select_miss;
 
   // Search stage
-  logic [LANES-1:0]                       search_slot_active;
-  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   search_slot_index;
-  logic [LANES-1:0][COUNT_BITS-1:0]       search_slot_estimate;
-  logic                                   search_candidate_valid;
-  logic [LANE_BITS-1:0]                   search_candidate_lane;
-  logic [KEY_BITS-1:0]                    search_candidate_key;
-  logic [COUNT_BITS-1:0]                  search_candidate_estimate;
-  logic [LANES-1:0]                       search_slot_live;
-  logic [HOT_ENTRIES-1:0]                 cam_match;
-  logic                                   cam_hit;
-  logic [HOT_INDEX_BITS-1:0]              cam_index;
+  logic [LANES-1:0]                       search_refresh;
+  logic [LANES-1:0]                       search_miss;
+  logic [LANES-1:0][KEY_BITS-1:0]         search_key;
+  logic [LANES-1:0][COUNT_BITS-1:0]       search_estimate;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   search_index;
+  logic [LANES-1:0]                       search_evicted;
+  logic [LANES-1:0]                       search_live;
+  logic [LANES-1:0]                       search_lookup;
+  logic [LANES-1:0][HOT_ENTRIES-1:0]      cam_match;
+  logic [LANES-1:0]                       cam_hit;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   cam_index;
 
   // Merge stage
-  logic [LANES-1:0]                       merge_slot_active;
-  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   merge_slot_index;
-  logic [LANES-1:0][COUNT_BITS-1:0]       merge_slot_estimate;
-  logic                                   merge_candidate_valid;
-  logic [LANE_BITS-1:0]                   merge_candidate_lane;
-  logic [KEY_BITS-1:0]                    merge_candidate_key;
-  logic [COUNT_BITS-1:0]                  merge_candidate_estimate;
-  logic                                   merge_cam_hit;
-  logic [HOT_INDEX_BITS-1:0]              merge_cam_index;
-  logic                                   merge_same_key_as_previous;
-  logic                                   merge_same_key_as_earlier;
-  logic                                   merge_hit_live;
-  logic                                   merge_joins;
-  logic                                   merge_refresh;
-  logic [HOT_INDEX_BITS-1:0]              merge_refresh_index;
+  logic [LANES-1:0]                       merge_refresh;
+  logic [LANES-1:0]                       merge_miss;
+  logic [LANES-1:0]                       merge_cam_hit;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   merge_cam_index;
+  logic [LANES-1:0][KEY_BITS-1:0]         merge_key;
+  logic [LANES-1:0][COUNT_BITS-1:0]       merge_estimate;
+  logic [LANES-1:0][HOT_INDEX_BITS-1:0]   merge_index;
+  logic [LANES-1:0]                       merge_evicted;
+  logic [LANES-1:0]                       merge_found;
+  logic [LANES-1:0]                       merge_joins;
   logic [LANES-1:0]                       combined_active;
+  logic [LANES-1:0]                       combined_candidate;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   combined_index;
-  logic [LANES-1:0][COUNT_BITS-1:0]       combined_estimate;
   logic [LANES-1:0]                       dominated;
 
   // Write stage
-  logic [LANES-1:0]                       write_slot_active;
+  logic [LANES-1:0]                       write_active;
+  logic [LANES-1:0]                       write_candidate;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   write_slot_index;
-  logic [LANES-1:0][COUNT_BITS-1:0]       write_slot_estimate;
-  logic                                   write_candidate_valid;
-  logic                                   write_candidate_refresh;
-  logic [HOT_INDEX_BITS-1:0]              write_candidate_index;
-  logic [LANE_BITS-1:0]                   write_candidate_lane;
-  logic [KEY_BITS-1:0]                    write_candidate_key;
-  logic [COUNT_BITS-1:0]                  write_candidate_estimate;
-  logic                                   write_same_key_as_previous;
-  logic                                   write_joins;
-  logic                                   write_evicted;
-  logic                                   write_miss;
+  logic [LANES-1:0][KEY_BITS-1:0]         write_key;
+  logic [LANES-1:0][COUNT_BITS-1:0]       write_estimate;
+  logic [LANES-1:0][LANES-1:0]            write_same_key_as_last;
+  logic [LANES-1:0][LANES-1:0]            write_not_below;
+  logic [LANES-1:0]                       write_evicted;
+  logic [LANES-1:0]                       write_follows;
+  logic [LANES-1:0]                       write_joins;
   logic [LANES-1:0]                       write_live;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   write_index;
-  logic [LANES-1:0][COUNT_BITS-1:0]       write_estimate;
+  logic [LANES-1:0]                       write_miss;
+  logic [LANE_BITS-1:0]                   grant_pointer;
+  logic                                   grant_found;
+  logic [LANE_BITS-1:0]                   grant_lane;
+  logic [KEY_BITS-1:0]                    replace_key;
+  logic [COUNT_BITS-1:0]                  replace_estimate;
   logic [HOT_ENTRIES-1:0]                 refresh_target;
   logic [HOT_ENTRIES-1:0][COUNT_BITS-1:0] refresh_value;
   logic [HOT_ENTRIES-1:0]                 refresh_write;
@@ -111,10 +107,11 @@ module hot_set_table
   logic                                   victim_found;
   logic [HOT_INDEX_BITS-1:0]              victim_index;
   logic [COUNT_BITS-1:0]                  victim_estimate;
-  logic                                   victim_refreshed;
+  logic [LANES-1:0]                       victim_refreshed_by;
+  logic [LANES-1:0]                       exceeds_victim;
   logic                                   replace;
-  logic [HOT_ENTRIES-1:0]                 written_last;
-  logic [HOT_ENTRIES-1:0]                 written_earlier;
+  logic [HOT_ENTRIES-1:0]                 replaced_last;
+  logic [HOT_ENTRIES-1:0]                 replaced_earlier;
 
   assign flush = !rst_n || clear;
 
@@ -158,104 +155,90 @@ module hot_set_table
   end
 
   // Split offers into refreshes and qualifying misses
+  // A miss at or below the least estimate could only refresh an entry that
+  // already holds a larger estimate, so it is dropped here.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       select_live[lane] = select_valid[lane] && select_refresh[lane] && !(last_valid && last_index == select_index[lane]);
-      select_request[lane] = select_valid[lane] && !select_live[lane] && select_estimate[lane] > least_estimate;
-    end
-  end
-
-  // Pick one miss round-robin
-  always_comb begin
-    grant_found = 1'b0;
-    grant_lane = select_pointer;
-    for (int step = 0; step < LANES; step++) begin
-      if (!grant_found && select_request[LANE_BITS'(select_pointer + LANE_BITS'(step))]) begin
-        grant_found = 1'b1;
-        grant_lane = LANE_BITS'(select_pointer + LANE_BITS'(step));
-      end
+      select_miss[lane] = select_valid[lane] && !select_live[lane] && select_estimate[lane] > least_estimate;
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      select_pointer <= '0;
-      search_slot_active <= '0;
-      search_candidate_valid <= 1'b0;
+      search_refresh <= '0;
+      search_miss <= '0;
     end else begin
-      if (grant_found) begin
-        select_pointer <= LANE_BITS'(grant_lane + 1'b1);
-      end
-      search_slot_active <= select_live;
-      search_candidate_valid <= grant_found;
+      search_refresh <= select_live;
+      search_miss <= select_miss;
     end
   end
 
   always_ff @(posedge clk) begin
-    search_slot_index <= select_index;
-    search_slot_estimate <= select_estimate;
-    search_candidate_lane <= grant_lane;
-    search_candidate_key <= select_key[grant_lane];
-    search_candidate_estimate <= select_estimate[grant_lane];
+    search_key <= select_key;
+    search_estimate <= select_estimate;
+    search_index <= select_index;
   end
 
-  // Search the candidate key in the table
-  always_comb begin
-    cam_index = '0;
-    for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
-      cam_match[entry] = entry_valid[entry] && entry_key[entry] == search_candidate_key;
-      if (cam_match[entry]) begin
-        cam_index = cam_index | HOT_INDEX_BITS'(entry);
-      end
-    end
-    cam_hit = |cam_match;
-  end
-
-  // Drop refreshes whose entry was just replaced
+  // Treat a refresh whose entry was just replaced as a miss
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      search_slot_live[lane] = search_slot_active[lane] && !(last_valid && last_index == search_slot_index[lane]);
+      search_evicted[lane] = search_refresh[lane] && last_valid && last_index == search_index[lane];
+      search_live[lane] = search_refresh[lane] && !search_evicted[lane];
+      search_lookup[lane] = search_miss[lane] || search_evicted[lane];
+    end
+  end
+
+  // Search every miss key in the table
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      cam_index[lane] = '0;
+      for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
+        cam_match[lane][entry] = entry_valid[entry] && entry_key[entry] == search_key[lane];
+        if (cam_match[lane][entry]) begin
+          cam_index[lane] = cam_index[lane] | HOT_INDEX_BITS'(entry);
+        end
+      end
+      cam_hit[lane] = |cam_match[lane];
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      merge_slot_active <= '0;
-      merge_candidate_valid <= 1'b0;
+      merge_refresh <= '0;
+      merge_miss <= '0;
     end else begin
-      merge_slot_active <= search_slot_live;
-      merge_candidate_valid <= search_candidate_valid;
+      merge_refresh <= search_live;
+      merge_miss <= search_lookup;
     end
   end
 
-  // The two replacements still ahead are compared by key
   always_ff @(posedge clk) begin
-    merge_slot_index <= search_slot_index;
-    merge_slot_estimate <= search_slot_estimate;
-    merge_candidate_lane <= search_candidate_lane;
-    merge_candidate_key <= search_candidate_key;
-    merge_candidate_estimate <= search_candidate_estimate;
     merge_cam_hit <= cam_hit;
     merge_cam_index <= cam_index;
-    merge_same_key_as_previous <= merge_candidate_valid && merge_candidate_key == search_candidate_key;
-    merge_same_key_as_earlier <= write_candidate_valid && write_candidate_key == search_candidate_key;
+    merge_key <= search_key;
+    merge_estimate <= search_estimate;
+    merge_index <= search_index;
   end
 
-  // Turn a candidate found in the table into a refresh
+  // Turn misses into refreshes
+  // A miss found in the table refreshes its entry. The table missed a key
+  // that the replacement at the last edge entered, so a miss of that key
+  // joins the new entry.
   always_comb begin
-    merge_hit_live = merge_candidate_valid && merge_cam_hit && !(last_valid && last_index == merge_cam_index);
-    merge_joins = merge_candidate_valid && !merge_cam_hit && merge_same_key_as_earlier && last_valid;
-    merge_refresh = merge_hit_live || merge_joins;
-    merge_refresh_index = merge_joins ? last_index : merge_cam_index;
-
     for (int lane = 0; lane < LANES; lane++) begin
-      combined_active[lane] = merge_slot_active[lane] && !(last_valid && last_index == merge_slot_index[lane]);
-      combined_index[lane] = merge_slot_index[lane];
-      combined_estimate[lane] = merge_slot_estimate[lane];
-      if (merge_refresh && merge_candidate_lane == LANE_BITS'(lane)) begin
-        combined_active[lane] = 1'b1;
-        combined_index[lane] = merge_refresh_index;
-        combined_estimate[lane] = merge_candidate_estimate;
+      merge_evicted[lane] = merge_refresh[lane] && last_valid && last_index == merge_index[lane];
+      merge_found[lane] = merge_miss[lane] && merge_cam_hit[lane] && !(last_valid && last_index == merge_cam_index[lane]);
+      merge_joins[lane] = merge_miss[lane] && !merge_cam_hit[lane] && last_valid && merge_key[lane] == last_key;
+
+      combined_active[lane] = (merge_refresh[lane] && !merge_evicted[lane]) || merge_found[lane] || merge_joins[lane];
+      combined_candidate[lane] = merge_evicted[lane] || (merge_miss[lane] && !merge_found[lane] && !merge_joins[lane]);
+      if (merge_joins[lane]) begin
+        combined_index[lane] = last_index;
+      end else if (merge_found[lane]) begin
+        combined_index[lane] = merge_cam_index[lane];
+      end else begin
+        combined_index[lane] = merge_index[lane];
       end
     end
   end
@@ -266,7 +249,7 @@ module hot_set_table
     for (int low = 0; low < LANES; low++) begin
       for (int high = 0; high < LANES; high++) begin
         if (high > low && combined_active[low] && combined_active[high] && combined_index[low] == combined_index[high]) begin
-          if (combined_estimate[low] >= combined_estimate[high]) begin
+          if (merge_estimate[low] >= merge_estimate[high]) begin
             dominated[high] = 1'b1;
           end else begin
             dominated[low] = 1'b1;
@@ -276,42 +259,78 @@ module hot_set_table
     end
   end
 
+  // Compare keys and estimates a stage ahead of the write
+  // The write stage's replacement is entered at the next edge, after this
+  // stage's keys have passed the table, so each key is compared with every
+  // key of the write stage and the winner's result is taken there.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        write_same_key_as_last[lane][other] <= merge_key[lane] == write_key[other];
+        write_not_below[lane][other] <= merge_estimate[lane] >= merge_estimate[other];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (flush) begin
-      write_slot_active <= '0;
-      write_candidate_valid <= 1'b0;
+      write_active <= '0;
+      write_candidate <= '0;
     end else begin
-      write_slot_active <= combined_active & ~dominated;
-      write_candidate_valid <= merge_candidate_valid;
+      write_active <= combined_active & ~dominated;
+      write_candidate <= combined_candidate;
     end
   end
 
   always_ff @(posedge clk) begin
     write_slot_index <= combined_index;
-    write_slot_estimate <= combined_estimate;
-    write_candidate_refresh <= merge_refresh;
-    write_candidate_index <= merge_refresh_index;
-    write_candidate_lane <= merge_candidate_lane;
-    write_candidate_key <= merge_candidate_key;
-    write_candidate_estimate <= merge_candidate_estimate;
-    write_same_key_as_previous <= merge_same_key_as_previous;
+    write_key <= merge_key;
+    write_estimate <= merge_estimate;
   end
 
-  // Resolve the candidate against the replacement just written
+  // Resolve the write stage against the replacement just written
+  // A candidate of the key that was entered at the last edge joins it. When
+  // several do, the largest estimate is kept and the others are dropped.
   always_comb begin
-    write_joins = write_candidate_valid && !write_candidate_refresh && write_same_key_as_previous && last_valid;
-    write_evicted = write_candidate_valid && write_candidate_refresh && last_valid && last_index == write_candidate_index;
-    write_miss = (write_candidate_valid && !write_candidate_refresh && !write_joins) || write_evicted;
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_evicted[lane] = write_active[lane] && last_valid && last_index == write_slot_index[lane];
+      write_follows[lane] = write_candidate[lane] && last_valid && write_same_key_as_last[lane][last_lane];
+    end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      write_live[lane] = write_slot_active[lane] && !(last_valid && last_index == write_slot_index[lane]);
-      write_index[lane] = write_slot_index[lane];
-      write_estimate[lane] = write_slot_estimate[lane];
-      if (write_joins && write_candidate_lane == LANE_BITS'(lane)) begin
-        write_live[lane] = 1'b1;
-        write_index[lane] = last_index;
-        write_estimate[lane] = write_candidate_estimate;
+      write_joins[lane] = write_follows[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && write_follows[other]) begin
+          if (other < lane ? write_not_below[other][lane] : !write_not_below[lane][other]) begin
+            write_joins[lane] = 1'b0;
+          end
+        end
       end
+      write_live[lane] = (write_active[lane] && !write_evicted[lane]) || write_joins[lane];
+      write_index[lane] = write_joins[lane] ? last_index : write_slot_index[lane];
+      write_miss[lane] = (write_candidate[lane] && !write_follows[lane]) || write_evicted[lane];
+    end
+  end
+
+  // Pick one candidate round-robin
+  always_comb begin
+    grant_found = 1'b0;
+    grant_lane = grant_pointer;
+    for (int step = 0; step < LANES; step++) begin
+      if (!grant_found && write_miss[LANE_BITS'(grant_pointer + LANE_BITS'(step))]) begin
+        grant_found = 1'b1;
+        grant_lane = LANE_BITS'(grant_pointer + LANE_BITS'(step));
+      end
+    end
+    replace_key = write_key[grant_lane];
+    replace_estimate = write_estimate[grant_lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      grant_pointer <= '0;
+    end else if (grant_found) begin
+      grant_pointer <= LANE_BITS'(grant_lane + 1'b1);
     end
   end
 
@@ -355,11 +374,14 @@ module hot_set_table
 
   // Choose the victim and decide the replacement
   // Take the first empty entry ahead of the tree, because the tree names a stale least entry for two
-  // cycles after each write. A replaced entry is valid from the next edge, so the search never repeats it.
+  // cycles after each write. An entry replaced in those cycles is never taken again, so two
+  // replacements never meet in one entry. A refresh only raises an estimate, so an entry refreshed in
+  // those cycles stays a victim, and a refresh of the victim in this cycle raises the estimate that
+  // the candidate has to exceed.
   always_comb begin
     least_masked = 1'b0;
     for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
-      if ((written_last[entry] || written_earlier[entry]) && least_index == HOT_INDEX_BITS'(entry)) begin
+      if ((replaced_last[entry] || replaced_earlier[entry]) && least_index == HOT_INDEX_BITS'(entry)) begin
         least_masked = 1'b1;
       end
     end
@@ -367,13 +389,18 @@ module hot_set_table
     victim_index = free_found ? free_index : least_index;
     victim_estimate = free_found ? '0 : least_current;
 
-    victim_refreshed = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (write_live[lane] && write_index[lane] == victim_index) begin
-        victim_refreshed = 1'b1;
+      victim_refreshed_by[lane] = write_live[lane] && write_index[lane] == victim_index;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      exceeds_victim[lane] = write_estimate[lane] > victim_estimate;
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && victim_refreshed_by[other] && write_not_below[other][lane]) begin
+          exceeds_victim[lane] = 1'b0;
+        end
       end
     end
-    replace = write_miss && victim_found && !victim_refreshed && write_candidate_estimate > victim_estimate;
+    replace = grant_found && victim_found && exceeds_victim[grant_lane];
     for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
       replace_write[entry] = replace && victim_index == HOT_INDEX_BITS'(entry);
     end
@@ -391,7 +418,7 @@ module hot_set_table
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
       if (replace_write[entry]) begin
-        entry_estimate[entry] <= write_candidate_estimate;
+        entry_estimate[entry] <= replace_estimate;
       end else if (refresh_write[entry]) begin
         entry_estimate[entry] <= refresh_value[entry];
       end
@@ -411,7 +438,7 @@ module hot_set_table
     );
 
     always_ff @(posedge key_clock) begin
-      key_register <= write_candidate_key;
+      key_register <= replace_key;
     end
 
     assign entry_key[entry] = key_register;
@@ -428,16 +455,18 @@ module hot_set_table
 
   always_ff @(posedge clk) begin
     last_index <= victim_index;
+    last_lane <= grant_lane;
+    last_key <= replace_key;
   end
 
-  // Mask entries written while the tree catches up
+  // Mask entries replaced while the tree catches up
   always_ff @(posedge clk) begin
     if (flush) begin
-      written_last <= '0;
-      written_earlier <= '0;
+      replaced_last <= '0;
+      replaced_earlier <= '0;
     end else begin
-      written_last <= replace_write | refresh_write;
-      written_earlier <= written_last;
+      replaced_last <= replace_write;
+      replaced_earlier <= replaced_last;
     end
   end
 
@@ -453,7 +482,7 @@ module hot_set_table
   always_ff @(posedge clk) begin
     if (|replace_write) begin
       cam_write_index <= victim_index;
-      cam_write_key <= write_candidate_key;
+      cam_write_key <= replace_key;
     end
   end
 

@@ -74,6 +74,7 @@ module skew_partitioner
   localparam int OUTPUT_BITS = HOT_INDEX_BITS + 1 + BUCKET_BITS + ROW_ID_BITS + KEY_BITS;
 
   logic                                   core_reset_n;
+  logic                                   port_reset_n;
 
   // Lane tuple streams
   logic [LANES-1:0]                       stage_ready;
@@ -146,6 +147,13 @@ module skew_partitioner
     .rst_n_out (core_reset_n)
   );
 
+  // Reset of the tuple port stages
+  // The port stages also take the pin itself, so that inL_ready and
+  // outL_valid fall without waiting for the synchronizer. Only these flops
+  // and the synchronizer sample the asynchronous pin. Every other core flop
+  // takes core_reset_n, which changes at a clock edge.
+  assign port_reset_n = core_rst_n && core_reset_n;
+
   // Hot-set indices from the lanes
   // A lane's offer index and hot index name one of the HOT_ENTRIES entries
   // of its copy of the hot set, so their bits from HOT_SLOT_BITS up are
@@ -197,17 +205,17 @@ module skew_partitioner
   assign scan_out[18:16] = '0;
 
   // Input ready is low while the core is in reset
-  assign in0_ready = stage_ready[0] && core_reset_n;
-  assign in1_ready = stage_ready[1] && core_reset_n;
-  assign in2_ready = stage_ready[2] && core_reset_n;
-  assign in3_ready = stage_ready[3] && core_reset_n;
+  assign in0_ready = stage_ready[0] && port_reset_n;
+  assign in1_ready = stage_ready[1] && port_reset_n;
+  assign in2_ready = stage_ready[2] && port_reset_n;
+  assign in3_ready = stage_ready[3] && port_reset_n;
 
   // Input staging
   tuple_skid_buffer #(
     .WIDTH (INPUT_BITS)
   ) u_input_stage0 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (in0_valid),
     .in_ready  (stage_ready[0]),
@@ -221,7 +229,7 @@ module skew_partitioner
     .WIDTH (INPUT_BITS)
   ) u_input_stage1 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (in1_valid),
     .in_ready  (stage_ready[1]),
@@ -235,7 +243,7 @@ module skew_partitioner
     .WIDTH (INPUT_BITS)
   ) u_input_stage2 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (in2_valid),
     .in_ready  (stage_ready[2]),
@@ -249,7 +257,7 @@ module skew_partitioner
     .WIDTH (INPUT_BITS)
   ) u_input_stage3 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (in3_valid),
     .in_ready  (stage_ready[3]),
@@ -264,7 +272,7 @@ module skew_partitioner
     .WIDTH (OUTPUT_BITS)
   ) u_output_stage0 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[0]),
     .in_ready  (lane_out_ready[0]),
@@ -278,7 +286,7 @@ module skew_partitioner
     .WIDTH (OUTPUT_BITS)
   ) u_output_stage1 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[1]),
     .in_ready  (lane_out_ready[1]),
@@ -292,7 +300,7 @@ module skew_partitioner
     .WIDTH (OUTPUT_BITS)
   ) u_output_stage2 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[2]),
     .in_ready  (lane_out_ready[2]),
@@ -306,7 +314,7 @@ module skew_partitioner
     .WIDTH (OUTPUT_BITS)
   ) u_output_stage3 (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (lane_out_valid[3]),
     .in_ready  (lane_out_ready[3]),
