@@ -173,6 +173,17 @@ puts "ECO route: $delay_index scan input delay cells"
 global_connect
 
 # Legalise the new cells alone
+# A site of padding on each side keeps the new cells' pins off the pins of
+# the locked cells beside them: on the first builds the router found no
+# access point on scan enable pins of registers that a new cell abutted
+# (DRT-1231).
+set new_cells {}
+foreach instance [$block getInsts] {
+  if {[string match clock_eco_* [$instance getName]]} {
+    lappend new_cells [$instance getName]
+  }
+}
+set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
@@ -211,11 +222,34 @@ set scratch_environment [list \
   ECO_DRC=$drc_report \
   ECO_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
   ECO_ADJUSTMENTS=[file normalize flow/$::env(DESIGN_NAME)/global_route.tcl] \
-  ECO_LAYERS=$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
-set log $::env(LOG_DIR)/5_6_eco_route_scratch.log
-if {[catch {exec env {*}$scratch_environment openroad -exit -no_splash -threads $::env(NUM_CORES) \
-              [file normalize flow/$::env(DESIGN_NAME)/eco_route_scratch.tcl] > $log 2>@1} message]} {
-  error "ECO route: the scratch route failed ($message); see $log"
+  ECO_LAYERS=$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  ECO_NEAR_UM=0.8 \
+  ECO_TILE_UM=1.0]
+# A pin that the router finds no access point for (DRT-1231) sends its net
+# to the routed nets in the next try; three tries at most.
+set extra_pins $::env(RESULTS_DIR)/5_6_eco_extra_pins.txt
+set file [open $extra_pins w]
+close $file
+lappend scratch_environment ECO_EXTRA_PINS=$extra_pins
+for {set try 1} {1} {incr try} {
+  set log $::env(LOG_DIR)/5_6_eco_route_scratch.log
+  if {![catch {exec env {*}$scratch_environment openroad -exit -no_splash -threads $::env(NUM_CORES) \
+                 [file normalize flow/$::env(DESIGN_NAME)/eco_route_scratch.tcl] > $log 2>@1} message]} {
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {![llength $pins] || $try == 3} {
+    error "ECO route: the scratch route failed in try $try ($message); see $log"
+  }
+  file copy -force $log $::env(LOG_DIR)/5_6_eco_route_scratch_try$try.log
+  set file [open $extra_pins a]
+  foreach {match pin} $pins {
+    puts $file [list $pin]
+    puts "ECO route: try $try found no access point on $pin"
+  }
+  close $file
 }
 
 # Take the routed wires back
