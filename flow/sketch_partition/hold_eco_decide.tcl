@@ -15,7 +15,7 @@
 # - the cells of its worst hold path, from the endpoint back to and with the
 #   launching register, a flavour slower (SLVT to LVT to RVT);
 # - for a macro endpoint, the clock buffers that drive macro clock pins
-#   only, a flavour faster.
+#   only, a flavour faster (RVT to LVT, never SLVT, for the static IR drop).
 # A swap stays when the summed hold deficit below the target falls by more
 # than 0.2 ps and the worst setup at each corner keeps its floor (the lower
 # of its value before and ECO_SLACK_MARGIN_PS, less 0.5 ps). The three
@@ -290,6 +290,12 @@ while {[dict get $current deficit] > 0 && $trials < $max_trials} {
       set old [[$inst getMaster] getName]
       set new [next_flavour $old $step]
       if {$new eq "" || [dict exists $tried "$name $new"]} {
+        continue
+      }
+      # Keep clock buffers off SLVT
+      # Two macro leaf buffers at SLVT took the static VSS drop to 1.0021% on
+      # the first build with this stage (limit 1%).
+      if {$step < 0 && [string match *_SL $new]} {
         continue
       }
       dict set tried "$name $new" 1
