@@ -60,9 +60,11 @@ set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 # Core reset
 # Asserted asynchronously, so it has no clock. It reaches the reset
 # synchronizer, the tuple port stages and, through logic alone, inL_ready.
-# The bound keeps each of these paths within one core cycle. The
-# synchronizer's output is a register path to every core flop and is timed
-# as such.
+# The bound keeps each of these paths within one core cycle. An input delay
+# of 0 gives the paths a start, and the bound then times them in place of the
+# clock. The synchronizer's output is a register path to every core flop and
+# is timed as such.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
