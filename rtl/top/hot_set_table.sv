@@ -57,7 +57,6 @@ module hot_set_table
   logic [LANES-1:0]                       search_evicted;
   logic [LANES-1:0]                       search_live;
   logic [LANES-1:0]                       search_lookup;
-  logic [LANES-1:0][HOT_ENTRIES-1:0]      cam_match;
   logic [LANES-1:0]                       cam_hit;
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   cam_index;
 
@@ -83,8 +82,8 @@ module hot_set_table
   logic [LANES-1:0][HOT_INDEX_BITS-1:0]   write_slot_index;
   logic [LANES-1:0][KEY_BITS-1:0]         write_key;
   logic [LANES-1:0][COUNT_BITS-1:0]       write_estimate;
-  logic [LANES-1:0][LANES-1:0]            write_same_key_as_last;
-  logic [LANES-1:0][LANES-1:0]            write_not_below;
+  logic [LANES*LANES-1:0]                 write_same_key_as_last;
+  logic [LANES*LANES-1:0]                 write_not_below;
   logic [LANES-1:0]                       write_evicted;
   logic [LANES-1:0]                       write_follows;
   logic [LANES-1:0]                       write_joins;
@@ -192,14 +191,14 @@ module hot_set_table
   // Search every miss key in the table
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      cam_hit[lane] = 1'b0;
       cam_index[lane] = '0;
       for (int entry = 0; entry < HOT_ENTRIES; entry++) begin
-        cam_match[lane][entry] = entry_valid[entry] && entry_key[entry] == search_key[lane];
-        if (cam_match[lane][entry]) begin
+        if (entry_valid[entry] && entry_key[entry] == search_key[lane]) begin
+          cam_hit[lane] = 1'b1;
           cam_index[lane] = cam_index[lane] | HOT_INDEX_BITS'(entry);
         end
       end
-      cam_hit[lane] = |cam_match[lane];
     end
   end
 
@@ -266,8 +265,8 @@ module hot_set_table
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
-        write_same_key_as_last[lane][other] <= merge_key[lane] == write_key[other];
-        write_not_below[lane][other] <= merge_estimate[lane] >= merge_estimate[other];
+        write_same_key_as_last[lane*LANES+other] <= merge_key[lane] == write_key[other];
+        write_not_below[lane*LANES+other] <= merge_estimate[lane] >= merge_estimate[other];
       end
     end
   end
@@ -294,14 +293,14 @@ module hot_set_table
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       write_evicted[lane] = write_active[lane] && last_valid && last_index == write_slot_index[lane];
-      write_follows[lane] = write_candidate[lane] && last_valid && write_same_key_as_last[lane][last_lane];
+      write_follows[lane] = write_candidate[lane] && last_valid && write_same_key_as_last[lane*LANES+int'(last_lane)];
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
       write_joins[lane] = write_follows[lane];
       for (int other = 0; other < LANES; other++) begin
         if (other != lane && write_follows[other]) begin
-          if (other < lane ? write_not_below[other][lane] : !write_not_below[lane][other]) begin
+          if (other < lane ? write_not_below[other*LANES+lane] : !write_not_below[lane*LANES+other]) begin
             write_joins[lane] = 1'b0;
           end
         end
@@ -395,7 +394,7 @@ module hot_set_table
     for (int lane = 0; lane < LANES; lane++) begin
       exceeds_victim[lane] = write_estimate[lane] > victim_estimate;
       for (int other = 0; other < LANES; other++) begin
-        if (other != lane && victim_refreshed_by[other] && write_not_below[other][lane]) begin
+        if (other != lane && victim_refreshed_by[other] && write_not_below[other*LANES+lane]) begin
           exceeds_victim[lane] = 1'b0;
         end
       end
