@@ -287,6 +287,13 @@ HOT_INDEX_PROBE_OUT ?= build/hot_index_probe
 hot-index-probe:
 	scripts/hot_index_probe.sh $(HOT_INDEX_PROBE_OUT)
 
+# The core reset's skew between partitions in a splitter write, applied by
+# a probe top around the bench
+RESET_SPLITTER_PROBE_OUT ?= build/reset_splitter_probe
+.PHONY: reset-splitter-probe
+reset-splitter-probe:
+	scripts/reset_splitter_probe.sh $(RESET_SPLITTER_PROBE_OUT)
+
 scan-shift: $(foreach level,$(PRESENT),build/$(level)/place.odb)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(PRESENT) --out $(SCAN_SHIFT_OUT)
 
@@ -366,6 +373,7 @@ ci-function:
 	signoff run signoff/skew_partitioner.toml -j 4 --only $(CI_CHECKS) --out $(CI_OUT)/function
 	$(MAKE) xcheck
 	$(MAKE) hot-index-probe
+	$(MAKE) reset-splitter-probe
 
 ci-sketch:
 	@echo "ci: sketch partition through placement"

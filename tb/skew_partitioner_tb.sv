@@ -279,6 +279,7 @@ module skew_partitioner_tb;
   logic [31:0] round_robin_key [LANE_COUNT][ENTRIES];
   bit round_robin_key_valid [LANE_COUNT][ENTRIES];
   bit restart_allowed = 1'b0;
+  bit splitter_under_test = 1'b0;
   int clear_count = 0;
 
   // Hot-set table knowledge
@@ -858,9 +859,11 @@ module skew_partitioner_tb;
     int offset;
     int required;
     bit key_changed;
+    bit range_known;
     output_record_t record;
 
     range = range_bucket(tuple.key);
+    range_known = &splitter_written && !splitter_under_test;
     bucket = int'(out_bucket[lane]);
     index = int'(out_hot_index[lane]);
     offset = (bucket - range) & (BUCKET_COUNT - 1);
@@ -881,7 +884,7 @@ module skew_partitioner_tb;
 
     // Range bucket of a key that is not hot
     if (!out_hot[lane]) begin
-      if (&splitter_written && bucket != range) begin
+      if (range_known && bucket != range) begin
         fail($sformatf("lane %0d: key %08h bucket %0d, expected range bucket %0d", lane, tuple.key, bucket, range));
       end
     end else begin
@@ -889,13 +892,13 @@ module skew_partitioner_tb;
         fail($sformatf("lane %0d: key %08h hot_index %0d not below %0d", lane, tuple.key, index, ENTRIES));
         return;
       end
-      if (&splitter_written && offset >= tuple.group_width) begin
+      if (range_known && offset >= tuple.group_width) begin
         fail($sformatf("lane %0d: hot key %08h bucket %0d is range %0d plus %0d, group width %0d",
                        lane, tuple.key, bucket, range, offset, tuple.group_width));
       end
 
       // Round-robin order for each lane and entry
-      if (&splitter_written && !tuple.lossy) begin
+      if (range_known && !tuple.lossy) begin
         key_changed = !round_robin_key_valid[lane][index] || round_robin_key[lane][index] != tuple.key;
         if (round_robin_known[lane][index]) begin
           required = round_robin_next[lane][index];
@@ -2421,6 +2424,353 @@ module skew_partitioner_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Refresh of a key just entered
+
+  // Key A enters on one lane, then A again and a new key B follow on two other
+  // lanes a few cycles later. A's second offer meets the table just after A was
+  // entered, so it tests the refresh of a key that the table has only just
+  // taken, next to a candidate that needs the replacement.
+  typedef struct {
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    int first_lane;
+    int again_lane;
+    int second_lane;
+    int spacing;
+    bit second_checked;
+    logic [63:0] first_row;
+    logic [63:0] again_row;
+    logic [63:0] second_row;
+  } refresh_case_t;
+
+  localparam int REFRESH_CASE_CYCLES = 24;
+  localparam int REFRESH_BATCH = 8;
+  localparam int REFRESH_FULL_BATCH = 6;
+
+  function automatic string entry_text(logic [31:0] key);
+    int index;
+    index = table_find(key);
+    if (index < 0) begin
+      return "not in the table";
+    end
+    return $sformatf("entry %0d estimate %0d", index, snapshot[index].estimate);
+  endfunction
+
+  // Every entry taken by its own key at estimate 2, one new key a cycle
+  task automatic fill_table_twice(string what);
+    logic [31:0] fillers [ENTRIES];
+    longint start;
+    int index;
+    for (int round = 0; round < 2; round++) begin
+      start = core_cycle + 4;
+      for (int position = 0; position < entry_total; position++) begin
+        if (round == 0) begin
+          fillers[position] = unique_key(1'b0);
+        end
+        void'(send(position % LANE_COUNT, fillers[position], start + position));
+      end
+      drain(what);
+    end
+    read_table(what, 1'b1);
+    for (int position = 0; position < entry_total; position++) begin
+      index = table_find(fillers[position]);
+      if (index < 0 || snapshot[index].estimate != 2) begin
+        fail($sformatf("%s: key %08h sent twice, one new key a cycle: %s, expected estimate 2", what,
+                       fillers[position], entry_text(fillers[position])));
+      end
+    end
+  endtask
+
+  // One batch of cases after a clear, the table empty or full of keys at estimate 2
+  task automatic refresh_batch(refresh_case_t cases [$], bit full, output int failures);
+    string what;
+    string table_name;
+    longint start;
+    longint first_cycle;
+    int first_index;
+    int estimate;
+    bit first_right;
+    bit second_right;
+    refresh_case_t one;
+    table_name = full ? "full table" : "empty table";
+    what = {"table_refresh ", table_name};
+    failures = 0;
+    start_clear({what, " clear"}, 1'b1);
+    wait_clear_done({what, " clear"});
+
+    // Full table: A and B counted up to the least estimate, so that no offer of theirs qualifies yet
+    if (full) begin
+      fill_table_twice({what, " fill"});
+      foreach (cases[position]) begin
+        repeat (2) void'(send(cases[position].first_lane, cases[position].first_key, 0));
+        repeat (2) void'(send(cases[position].second_lane, cases[position].second_key, 0));
+      end
+      drain({what, " counts below the least entry"});
+    end
+
+    // A, then A and B together, each case well apart from the next
+    start = core_cycle + 8;
+    foreach (cases[position]) begin
+      first_cycle = start + REFRESH_CASE_CYCLES * position;
+      cases[position].first_row = send(cases[position].first_lane, cases[position].first_key, first_cycle);
+      cases[position].again_row = send(cases[position].again_lane, cases[position].first_key,
+                                       first_cycle + cases[position].spacing);
+      cases[position].second_row = send(cases[position].second_lane, cases[position].second_key,
+                                        first_cycle + cases[position].spacing);
+    end
+    drain(what);
+    read_table(what, 1'b1);
+
+    // A at its full estimate, B in an entry of its own
+    foreach (cases[position]) begin
+      one = cases[position];
+      if (records[one.again_row].input_cycle - records[one.first_row].input_cycle != one.spacing
+          || records[one.second_row].input_cycle != records[one.again_row].input_cycle) begin
+        failures++;
+        fail($sformatf("%s, spacing %0d: tuples entered on cycles %0d, %0d and %0d, planned %0d apart", what,
+                       one.spacing, records[one.first_row].input_cycle, records[one.again_row].input_cycle,
+                       records[one.second_row].input_cycle, one.spacing));
+        continue;
+      end
+      first_index = table_find(one.first_key);
+      estimate = sketch_estimate(one.first_key);
+      first_right = first_index >= 0 && snapshot[first_index].estimate == estimate;
+      second_right = !one.second_checked || (table_find(one.second_key) >= 0
+                                              && snapshot[table_find(one.second_key)].estimate
+                                                 == sketch_estimate(one.second_key));
+      if (!first_right || !second_right) begin
+        failures++;
+        fail({$sformatf("%s, spacing %0d: A on lane %0d, then A on lane %0d and B on lane %0d: ", what, one.spacing,
+                        one.first_lane, one.again_lane, one.second_lane),
+              $sformatf("A %08h %s, B %08h %s; expected A at estimate %0d", one.first_key, entry_text(one.first_key),
+                        one.second_key, entry_text(one.second_key), estimate),
+              one.second_checked ? $sformatf(" and B at estimate %0d", sketch_estimate(one.second_key)) : ""});
+      end
+    end
+  endtask
+
+  task automatic table_refresh();
+    refresh_case_t cases [$];
+    refresh_case_t batch [$];
+    refresh_case_t one;
+    int failures;
+    int total;
+    int lost;
+    watchdog_cycles = core_cycle + 30000;
+    record_outputs = 1'b1;
+    restart_allowed = 1'b0;
+    program_sorted_splitters(64'h1_0000_0000);
+    set_group_width(4);
+    forget_counters();
+
+    // Empty table: every spacing and every pair of lanes for the second A and B
+    // The first A goes on the second A's lane for odd spacings and on B's lane for even ones.
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int again = 0; again < lane_total; again++) begin
+        for (int second = 0; second < lane_total; second++) begin
+          if (second == again) begin
+            continue;
+          end
+          one.first_key = unique_key(1'b0);
+          one.second_key = unique_key(1'b0);
+          one.spacing = spacing;
+          one.again_lane = again;
+          one.second_lane = second;
+          one.first_lane = spacing % 2 == 1 ? again : second;
+          one.second_checked = 1'b1;
+          cases.push_back(one);
+        end
+      end
+    end
+    $display("[%0t] table_refresh: %0d cases on an empty table, %0d at a time", $time, cases.size(), REFRESH_BATCH);
+    total = cases.size();
+    lost = 0;
+    while (cases.size() > 0) begin
+      batch = {};
+      while (cases.size() > 0 && batch.size() < REFRESH_BATCH) begin
+        batch.push_back(cases.pop_front());
+      end
+      refresh_batch(batch, 1'b0, failures);
+      lost += failures;
+      $display("[%0t] table_refresh: spacings %0d to %0d done, %0d of %0d cases so far lost an offer", $time,
+               batch[0].spacing, batch[batch.size() - 1].spacing, lost, total - cases.size());
+    end
+    $display("[%0t] table_refresh: empty table, %0d of %0d cases lost an offer", $time, lost, total);
+
+    // Full table: A replaces the least entry, then A and B follow
+    // B is checked from 3 cycles on. Closer to A's replacement the minimum tree
+    // may still name A's entry, and B is then dropped by rule.
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        one.first_key = unique_key(1'b0);
+        one.second_key = unique_key(1'b0);
+        one.spacing = spacing;
+        one.first_lane = pattern == 0 ? 0 : 2;
+        one.again_lane = pattern == 0 ? 0 : 3;
+        one.second_lane = pattern == 0 ? 1 : 2;
+        one.second_checked = spacing >= 3;
+        cases.push_back(one);
+      end
+    end
+    $display("[%0t] table_refresh: %0d cases on a full table, %0d at a time", $time, cases.size(), REFRESH_FULL_BATCH);
+    total = cases.size();
+    lost = 0;
+    while (cases.size() > 0) begin
+      batch = {};
+      while (cases.size() > 0 && batch.size() < REFRESH_FULL_BATCH) begin
+        batch.push_back(cases.pop_front());
+      end
+      refresh_batch(batch, 1'b1, failures);
+      lost += failures;
+    end
+    $display("[%0t] table_refresh: full table, %0d of %0d cases lost an offer", $time, lost, total);
+  endtask
+
+  task automatic test_table_refresh();
+    bring_up(START_BOTH);
+    table_refresh();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Least entry under constant refresh
+
+  localparam int LEAST_OTHER_ESTIMATE = 120;
+  localparam int LEAST_KEY_ESTIMATE = 8;
+  localparam int SHARING_KEYS_PER_ROW = 4;
+  localparam int LEAST_STREAM_CYCLES = 64;
+
+  // Key on the given key's counter in one row and on counters of its own in the others
+  function automatic logic [31:0] key_sharing_counter(int row, logic [31:0] key);
+    logic [31:0] candidate;
+    bit clash;
+    do begin
+      candidate = $urandom;
+      clash = hash_row(row, candidate) != hash_row(row, key);
+      for (int other = 0; other < row_total && !clash; other++) begin
+        if (other != row && counter_taken[other][hash_row(other, candidate)]) begin
+          clash = 1'b1;
+        end
+      end
+    end while (clash);
+    for (int other = 0; other < row_total; other++) begin
+      if (other != row) begin
+        counter_taken[other][hash_row(other, candidate)] = 1'b1;
+      end
+    end
+    return candidate;
+  endfunction
+
+  // Full table whose least entry is refreshed every period cycles while a new
+  // key above it is offered every cycle
+  // The new key's counters are raised by keys that share one counter each with
+  // it. Each of those is sent only as often as the least key, so its own
+  // counters keep its estimate at the least and none of its offers qualifies.
+  task automatic least_under_refresh(int period);
+    logic [31:0] keys [ENTRIES];
+    int estimates [ENTRIES];
+    logic [31:0] least_key;
+    logic [31:0] new_key;
+    logic [31:0] sharing;
+    string what;
+    longint start;
+    int least;
+    int index;
+    int first_offer;
+    what = $sformatf("least_replace, least key every %0d cycles", period);
+    start_clear({what, " clear"}, 1'b1);
+    wait_clear_done({what, " clear"});
+    forget_counters();
+
+    // Fill in entry order, the least key last
+    start = core_cycle + 4;
+    for (int position = 0; position < entry_total; position++) begin
+      keys[position] = unique_key(1'b0);
+      estimates[position] = position < entry_total - 1 ? LEAST_OTHER_ESTIMATE : LEAST_KEY_ESTIMATE;
+      void'(send(position % LANE_COUNT, keys[position], start + position));
+    end
+    drain({what, " fill"});
+    for (int position = 0; position < entry_total; position++) begin
+      for (int count = 1; count < estimates[position]; count++) begin
+        void'(send((position + count) % LANE_COUNT, keys[position], 0));
+      end
+    end
+    drain({what, " estimates"});
+    expect_table(keys, estimates, {what, " table"});
+    least = entry_total - 1;
+    least_key = keys[least];
+
+    // New key's counters above the least estimate, without offers of its own
+    new_key = unique_key(1'b0);
+    for (int row = 0; row < row_total; row++) begin
+      for (int count = 0; count < SHARING_KEYS_PER_ROW; count++) begin
+        sharing = key_sharing_counter(row, new_key);
+        repeat (LEAST_KEY_ESTIMATE) void'(send(2 + count % 2, sharing, 0));
+      end
+    end
+    drain({what, " shared counters"});
+    expect_table(keys, estimates, {what, " shared counters"});
+    first_offer = sketch_estimate(new_key) + 1;
+    $display("[%0t] %s: entry %0d holds %08h at %0d, new key %08h offers %0d first", $time, what, least, least_key,
+             LEAST_KEY_ESTIMATE, new_key, first_offer);
+
+    // Least key on lane 0, new key on lane 1 every cycle
+    start = core_cycle + 4;
+    for (int cycle = 0; cycle < LEAST_STREAM_CYCLES; cycle++) begin
+      void'(send(1, new_key, start + cycle));
+      if (cycle % period == 0) begin
+        void'(send(0, least_key, start + cycle));
+      end
+    end
+    drain({what, " stream"});
+    read_table({what, " stream"}, 1'b1);
+
+    // New key in the least entry, every other entry as it was
+    index = table_find(new_key);
+    if (index != least) begin
+      fail({$sformatf("%s: new key %08h offered %0d times from estimate %0d up, %s; entry %0d holds %08h at %0d. ",
+                      what, new_key, LEAST_STREAM_CYCLES, first_offer, entry_text(new_key), least, snapshot[least].key,
+                      snapshot[least].estimate),
+            $sformatf("Expected the new key in entry %0d, whose key %08h stayed below it (%0d to %0d)", least, least_key,
+                      LEAST_KEY_ESTIMATE + 1, sketch_estimate(least_key))});
+    end else if (snapshot[index].estimate != sketch_estimate(new_key)) begin
+      fail($sformatf("%s: new key %08h in entry %0d at estimate %0d, least of its counters %0d", what, new_key, index,
+                     snapshot[index].estimate, sketch_estimate(new_key)));
+    end
+    if (table_find(least_key) >= 0) begin
+      fail($sformatf("%s: key %08h, below the new key at every offer, is still in %s", what, least_key,
+                     entry_text(least_key)));
+    end
+    for (int position = 0; position < least; position++) begin
+      if (!snapshot[position].valid || snapshot[position].key != keys[position]
+          || snapshot[position].estimate != estimates[position]) begin
+        fail($sformatf("%s: entry %0d holds %08h at %0d, expected %08h at %0d", what, position, snapshot[position].key,
+                       snapshot[position].estimate, keys[position], estimates[position]));
+      end
+    end
+    $display("[%0t] %s: entry %0d holds %08h at %0d", $time, what, least, snapshot[least].key,
+             snapshot[least].estimate);
+  endtask
+
+  task automatic least_replace();
+    watchdog_cycles = core_cycle + 30000;
+    record_outputs = 1'b1;
+    program_sorted_splitters(64'h1_0000_0000);
+    set_group_width(4);
+
+    // Tuples of the least key tagged before the replacement reaches the lanes
+    // still use its entry, whose offsets the replacement clears
+    restart_allowed = 1'b1;
+    least_under_refresh(1);
+    least_under_refresh(2);
+    least_under_refresh(4);
+  endtask
+
+  task automatic test_least_replace();
+    bring_up(START_BOTH);
+    least_replace();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // One bank hit every cycle
 
   task automatic test_hot_bank();
@@ -3242,6 +3592,159 @@ module skew_partitioner_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset skew in a splitter write
+
+  // The core reset reaches the partitions over nets of different delay. The
+  // probe top reset_splitter_probe delays the top's reset net into the register
+  // bank and lanes 0, 1 and 3 by reset_skew_ns, and leaves lane 2 on the
+  // undelayed net, so that lane 2 can take a reset an edge before the register
+  // bank does. The bench reaches no net inside the design, because netlists
+  // keep no such names, so the test fails when it runs without the probe.
+
+  localparam logic [31:0] SPLITTER_BEFORE = 32'h1111_1111;
+  localparam logic [31:0] SPLITTER_AFTER = 32'h2222_2222;
+  localparam logic [31:0] SPLITTER_PROBE = 32'h1a00_0000;
+  localparam int SPLITTER_UNDER_TEST = 5;
+  localparam int SKEW_STEPS_PER_CYCLE = 10;
+  localparam int SKEW_SWEEP_FROM_CYCLE = 2;
+  localparam int SKEW_SWEEP_CYCLES = 7;
+
+  // Skew read by the probe top, which sets the flag at time 0
+  real reset_skew_ns = 0.0;
+  bit reset_skew_probe = 1'b0;
+
+  // Splitter value that a lane's bucket for the probe key shows
+  function automatic logic [31:0] lane_splitter(int bucket);
+    if (bucket == 1) begin
+      return SPLITTER_BEFORE;
+    end
+    if (bucket == 0) begin
+      return SPLITTER_AFTER;
+    end
+    return 32'hxxxx_xxxx;
+  endfunction
+
+  // Rule: a splitter write reaches all four lanes in the same cycle, and a
+  // write that meets a core reset ends with OKAY and keeps its effect only when
+  // the core executed it
+  // The core reset falls the given time after the first core edge that follows
+  // the write's address phase. Every lane's bucket for a key between the old and
+  // the new value shows which value it uses.
+  task automatic reset_in_splitter_write(real offset, inout int okay_writes, inout int refused_writes);
+    ahb_response_t response;
+    logic [31:0] read_back;
+    logic [31:0] expected_value;
+    logic [31:0] used [LANE_COUNT];
+    logic [63:0] rows [LANE_COUNT];
+    logic [11:0] address;
+    string lanes_text;
+    string outcome;
+    bit agree;
+    address = SPLITTER_ADDRESS + 12'(4 * SPLITTER_UNDER_TEST);
+    fork
+      ahb_access(word_request(1'b1, address, SPLITTER_AFTER), response, 1'b0);
+      begin
+        do begin
+          @(posedge fabric_strobe);
+        end while (!(ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_haddr == address));
+        @(posedge core_clk);
+        #(offset);
+        core_reset_pulse();
+      end
+    join
+    wait_clear_done("reset in a splitter write");
+
+    // Register and every lane
+    register_read(address, read_back);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      rows[lane] = send(lane, SPLITTER_PROBE, 0);
+    end
+    lanes_text = "";
+    for (int lane = 0; lane < lane_total; lane++) begin
+      wait_for_output(rows[lane], "splitter probe");
+      used[lane] = records.exists(rows[lane]) ? lane_splitter(records[rows[lane]].bucket) : 32'hxxxx_xxxx;
+      lanes_text = {lanes_text, $sformatf(" %08h", used[lane])};
+    end
+    expected_value = response.error ? SPLITTER_BEFORE : SPLITTER_AFTER;
+    agree = read_back === expected_value;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      agree &= used[lane] === expected_value;
+    end
+    if (response.error) begin
+      outcome = "ERROR";
+      refused_writes++;
+    end else begin
+      outcome = "OKAY";
+      okay_writes++;
+    end
+    if (!agree) begin
+      fail({$sformatf("reset_splitter: core reset %0.2f cycles after the write was taken, skew %0.2f cycles: %s, ",
+                      offset / core_period_ns, reset_skew_ns / core_period_ns, outcome),
+            $sformatf("SPLITTER[%0d] reads %08h, lanes 0 to 3 use%s; expected %08h everywhere", SPLITTER_UNDER_TEST,
+                      read_back, lanes_text, expected_value)});
+    end else begin
+      $display("[%0t] reset_splitter: core reset %0.2f cycles after the write was taken: %s, every lane uses %08h",
+               $time, offset / core_period_ns, outcome, expected_value);
+    end
+
+    // Old value back in the register and every lane
+    if (!agree || read_back !== SPLITTER_BEFORE) begin
+      register_write(address, SPLITTER_BEFORE);
+    end
+  endtask
+
+  task automatic test_reset_splitter();
+    logic [31:0] values [SPLITTER_COUNT];
+    real skews [2];
+    int okay_writes;
+    int refused_writes;
+    watchdog_cycles = 60000;
+    record_outputs = 1'b1;
+
+    // Refuse to run without a skew
+    if (!reset_skew_probe) begin
+      fail({"reset_splitter: no core reset skew can be applied, because this build lacks the probe top ",
+            "reset_splitter_probe that delays the partitions' reset inputs; run scripts/reset_splitter_probe.sh"});
+      return;
+    end
+    bring_up(START_BOTH);
+
+    // Every splitter above the probe key but the one under test
+    foreach (values[index]) begin
+      values[index] = 32'hffff_ffff;
+    end
+    values[SPLITTER_UNDER_TEST] = SPLITTER_BEFORE;
+    write_splitters(values);
+    check_splitters("reset_splitter");
+
+    // Buckets are judged against the register and the response below, not against the model
+    splitter_under_test = 1'b1;
+
+    skews = '{0.5, 0.8};
+    foreach (skews[position]) begin
+      reset_skew_ns = skews[position] * core_period_ns;
+      okay_writes = 0;
+      refused_writes = 0;
+      $display("[%0t] reset_splitter: lanes 0, 1 and 3 and the register bank see the core reset %0.2f cycles late",
+               $time, skews[position]);
+      for (int step = 0; step < SKEW_SWEEP_CYCLES * SKEW_STEPS_PER_CYCLE; step++) begin
+        reset_in_splitter_write((SKEW_SWEEP_FROM_CYCLE + real'(step) / SKEW_STEPS_PER_CYCLE) * core_period_ns,
+                                okay_writes, refused_writes);
+      end
+      reset_skew_ns = 0.0;
+
+      // The sweep must cross the write's execution
+      if (okay_writes == 0 || refused_writes == 0) begin
+        fail($sformatf("reset_splitter: the sweep never crossed the write's execution (%0d OKAY, %0d ERROR)",
+                       okay_writes, refused_writes));
+      end
+      $display("[%0t] reset_splitter: skew %0.2f cycles, %0d writes ended OKAY and %0d ERROR", $time, skews[position],
+               okay_writes, refused_writes);
+    end
+    splitter_under_test = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -3265,12 +3768,22 @@ module skew_partitioner_tb;
       "backpressure": test_backpressure();
       "ahb": test_ahb();
       "clear": test_clear();
-      "hotset": test_hotset();
+
+      // Sign-off takes at most twelve runs, so the hot-set run also carries the
+      // table's refresh and least-entry cases, which stay selectable alone.
+      "hotset": begin
+        test_hotset();
+        table_refresh();
+        least_replace();
+      end
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "hot_bank": test_hot_bank();
       "group_width": test_group_width();
+      "table_refresh": test_table_refresh();
+      "least_replace": test_least_replace();
+      "reset_splitter": test_reset_splitter();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
