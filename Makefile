@@ -265,9 +265,9 @@ signoff:
 	scripts/signoff_all.sh
 
 # Port traces of the sustained workloads against the frozen RTL
-# The frozen RTL: the commit tagged rtl-freeze, named by its hash so that a
-# checkout without tags still finds it
-FROZEN ?= 2c0c2c283e406c8701617967af355bfb2691842b
+# The frozen RTL: the commit of the hot-set table and core reset repairs,
+# named by its hash so that a checkout without tags still finds it
+FROZEN ?= fe0b34c36738da96aaef97f9b324c12485cce4c2
 COMPARE_TRACES_OUT ?= build/compare_traces
 .PHONY: compare-traces
 compare-traces:

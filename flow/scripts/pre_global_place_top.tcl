@@ -163,3 +163,49 @@ foreach item $broadcasts {
 global_connect
 puts "Broadcast buffers: $count nets split over [llength $lanes] lanes"
 
+
+# Reset synchronizer in the middle of the north channel
+# Its output is the reset of every core flop: most of them stand in the
+# hot-set table and the register bank above the sketch, and the south strip
+# is one crossing away. Left to the global placer, it stood at the west edge
+# beside the sketch, and the table's merge stage then missed setup by
+# 258.75 ps at placement (runs/hot_set_reset_repair.rst).
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set synchronizer {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.* [$inst getName]]} {
+    lappend synchronizer $inst
+  }
+}
+if {[llength $synchronizer] != 2} {
+  utl::error FLW 962 "Expected the two flops of the reset synchronizer, found [llength $synchronizer]"
+}
+foreach inst $synchronizer {
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  foreach entry $rows {
+    lassign $entry y row
+    set origin [lindex [$row getOrigin] 0]
+    set site [[$row getSite] getWidth]
+    set first [expr {max($middle, [[$row getBBox] xMin])}]
+    set start [expr {$origin + (($first - $origin + $site - 1) / $site) * $site}]
+    for {set x $start} {$x + $width <= [[$row getBBox] xMax]} {incr x $site} {
+      if {[site_is_free $taken $y $x [expr {$x + $width}]]} {
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    utl::error FLW 963 "No free site for [$inst getName] in the north channel"
+  }
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "Reset synchronizer flop %s at (%.2f, %.2f) um" [$inst getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
