@@ -187,8 +187,11 @@ foreach inst $synchronizer {
     lassign $entry y row
     set origin [lindex [$row getOrigin] 0]
     set site [[$row getSite] getWidth]
-    set first [expr {max($middle, [[$row getBBox] xMin])}]
-    set start [expr {$origin + (($first - $origin + $site - 1) / $site) * $site}]
+    # Skip the short rows beside the sketch
+    if {$middle < [[$row getBBox] xMin] || $middle + $width > [[$row getBBox] xMax]} {
+      continue
+    }
+    set start [expr {$origin + (($middle - $origin + $site - 1) / $site) * $site}]
     for {set x $start} {$x + $width <= [[$row getBBox] xMax]} {incr x $site} {
       if {[site_is_free $taken $y $x [expr {$x + $width}]]} {
         set placed 1

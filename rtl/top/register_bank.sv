@@ -112,7 +112,15 @@ module register_bank
   assign is_table = command_address >= ADDRESS_HOT_TABLE;
   assign splitter_write = command_execute && command_write && is_splitter;
   assign group_write = command_execute && command_write && command_address == ADDRESS_GROUP_WIDTH;
-  assign clear_start = command_execute && command_write && command_address == ADDRESS_CLEAR && command_data[0];
+
+  // Start a clear without the core reset term
+  // Both users of clear_start, the hot-set table and the clear sequence, take
+  // the core reset in the same branch, so the term changes nothing there. Left
+  // in, it put the reset synchronizer's output through the realignment and the
+  // command decode in front of the table's flush, and that path missed setup
+  // by 340 ps at placement.
+  assign clear_start = command_valid && fabric_reset_released && command_write && command_address == ADDRESS_CLEAR
+                       && command_data[0];
 
   // Saturate the group width to 1..32
   always_comb begin
