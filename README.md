@@ -15,16 +15,24 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**. The build folder holds, all from `make`
-on committed files: the lane of commits a56edbc to 8705325
-(`runs/rebuild_3_both_routes.rst`); the sketch of commit 7b252db (its tree
-and route of build 8705325, the clock ECO of commit 1577c24 and the hold ECO
-of commit 7b252db); and the top of commit 7b252db, rebuilt from its clock
-tree on that sketch's views. `make` at commit 8480b04 or later rebuilds
-nothing of it. On 2026-12-26 `signoff` ran whole on the sketch and on the
-top (`--record`, `build/signoff_all/LEVEL`), and the project's own checks
-ran on that build; the figures below come from those runs unless a row
-names another.
+The design is **not signed off**, and the RTL has changed since the last
+layout. Four faults were repaired in commits a34b984 to fe0b34c: misses of
+a key held in the hot-set table, or being entered, were lost or took the
+replacement grant from a new key; a least entry refreshed every cycle or
+two could never be replaced; the core reset was asserted asynchronously
+into synchronous-reset logic, so a splitter write could reach three lanes
+and end OKAY; and `fabric_rst_n` had a 750 ps input delay instead of the
+AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`). Only the top's
+RTL and constraints changed. The top has been synthesized and placed with
+the repairs, but not yet routed or signed off, so every figure of the top
+below, and the flat figures, come from the layout of commit 7b252db, before
+the repairs. The lane and the sketch are being rebuilt by `make` on a new
+machine from an empty build folder, with the sketch's clock ECO route and
+hold ECO changed (commits cbb632b and e6acff7); their figures below also
+come from the earlier builds. On 2026-12-26 `signoff` ran whole on the
+sketch and on the top of commit 7b252db (`--record`), and the project's own
+checks ran on that build; the figures below come from those runs unless a
+row names another.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d,
   `make signoff` run of 2026-12-25 at commit ee7d087), setup +6.6 ps, hold
@@ -93,13 +101,18 @@ names another.
   failed"); CI runs the flow through global placement, so the ECO scripts
   are not part of it.
 
-The RTL is frozen at tag `rtl-freeze` (commit 2c0c2c2; `make
-compare-traces` names the commit, since a checkout may lack the tag): a
-later RTL change needs a reason from a report, a review or a failing test,
-and must keep the sustained workload's port traces equal to the frozen
-RTL's cycle for cycle (`make compare-traces`, PASS for uniform and Zipf,
-24,381 cycles each, in the "make signoff" run of 2026-12-25 at commit ee7d087). Three such
-changes were made. Simulation-only reset guards on three assertions (commit
+The RTL is frozen at commit fe0b34c, the commit of the functional repairs
+above (tag `rtl-freeze-2`; `make compare-traces` names the commit, since a
+checkout may lack the tag). It was frozen before at commit 2c0c2c2 (tag
+`rtl-freeze`), and functional repairs move the freeze. A later RTL change
+needs a reason from a report, a review or a failing test, and must keep the
+sustained workload's port traces equal to the frozen RTL's cycle for cycle
+(`make compare-traces`). One such change was made after fe0b34c: the
+register bank's `clear_start` leaves out the core reset term, which its two
+users already take, so that the reset synchronizer's output no longer runs
+through the command decode into the table's flush (commit 7d43ffa, -340 ps
+at placement before it). Before the repairs, three such changes were made
+to the RTL of commit 2c0c2c2. Simulation-only reset guards on three assertions (commit
 df06d8f), for the failing gate simulations; the synthesized netlists did not
 change. For the sign-off slew of 680 ps on the nets of the lanes' constant
 index bits (`runs/top_rebuild_4.rst`), the top takes bits 5 and 4 of each
@@ -122,10 +135,10 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup | worst fabric_clk setup +773.79 ps at SS, hold +12.53 ps at FF, flat | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met |
 | Clock-domain crossings | every crossing listed with its scheme | 9 entries; the crossing check on the routed top passes 10 of 10 | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | met |
 | Tuple and AHB-Lite port budgets | 470 ps, 1.1 ns | in the SDC; `signoff run --early` passes on every level | `constraints/`, CI | met in the constraints |
-| Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff` bench | met on RTL |
-| Latency port to port | at most 14 cycles | 7 | `signoff` bench | met on RTL |
+| Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff run --only lock,design,bench` at commit 7d43ffa | met on RTL |
+| Latency port to port | at most 14 cycles | 7 | `signoff run --only lock,design,bench` at commit 7d43ffa | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
-| Size | about 115,000 cells | 150,510 from synthesis (sketch 77,644, lanes 12,542 each, top 22,698) | synthesis reports (top at commit 6b60d71, unchanged since) | over the estimate, not padded or cut |
+| Size | about 115,000 cells | 154,787 from synthesis (sketch 77,644, lanes 12,542 each, top 26,975) | synthesis reports (top at commit 7d43ffa, the four CAM searches of the table adding most of its 4,277 cells over commit 6b60d71) | over the estimate, not padded or cut |
 | SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.5% | `scripts/check_layout.tcl` on the builds of commit 7b252db (lane: 2026-12-25) | met on every level |
 | Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `scripts/check_layout.tcl`, lane 2026-12-24, sketch 2026-12-26 | open on both |
 | Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `scripts/check_layout.tcl` on the top of commit 7b252db | met |
@@ -222,6 +235,7 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make layout-check`, `make flat-timing` | the targets of the routed levels that sign-off does not measure, and flat timing across the hierarchy |
 | `make compare-traces` | port traces of the sustained workloads against the frozen RTL |
 | `make hot-index-probe` | forces a lane's offer index beyond the hot set, without a hit (must pass unreported) and with one (must be reported) |
+| `make reset-splitter-probe` | the bench's `reset_splitter` run under a probe top that delays the core reset into the register bank and three lanes by part of a cycle, swept across a splitter write; every lane and the read-back must agree with the response (`scripts/reset_splitter_probe.sh OUT COMMIT` takes another commit's RTL, and fails on commit fdee845) |
 | `make ir-partition-feed`, `make ir-partition-feed-selftest` | static drop of the top's grid from the M9 straps to the partitions' supply pins, each partition's power spread over its M6 to M7 vias, and its self-test |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (hours from an empty build folder; `SIGNOFF_JOBS` sets the cores of each run, `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`) |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
