@@ -111,7 +111,8 @@ sustained workload's port traces equal to the frozen RTL's cycle for cycle
 register bank's `clear_start` leaves out the core reset term, which its two
 users already take, so that the reset synchronizer's output no longer runs
 through the command decode into the table's flush (commit 7d43ffa, -340 ps
-at placement before it). Before the repairs, three such changes were made
+at placement before it); `make compare-traces` passes on it (uniform and
+Zipf, 24,381 cycles each). Before the repairs, three such changes were made
 to the RTL of commit 2c0c2c2. Simulation-only reset guards on three assertions (commit
 df06d8f), for the failing gate simulations; the synthesized netlists did not
 change. For the sign-off slew of 680 ps on the nets of the lanes' constant
