@@ -75,9 +75,10 @@ requirement was eased. Tests are bench runs named by their ``test=`` plusarg.
        edge reset. An AHB-Lite access sampled while the core was in reset could
        end with OKAY.
      - Medium
-     - ``inL_ready`` is gated by the synchronized reset. The slave sees a
-       synchronized core-in-reset flag and ends any access that meets it with
-       ERROR. Minimum reset lengths cover every clock and handshake.
+     - ``inL_ready`` is gated by the reset pin and the synchronized reset,
+       and the tuple port stages take both. The slave sees a synchronized
+       core-in-reset flag and ends any access that meets it with ERROR.
+       Minimum reset lengths cover every clock and handshake.
      - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``
    * - 7
      - The sketch partition's 11,000 to 13,000 scan flops need 4,000 to
