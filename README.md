@@ -206,13 +206,17 @@ takes clock buffers of the launching path as setup candidates (it swapped
 five of the sketch's leaf buffers to SLVT) and passes over cells whose
 names hold a bus index; the top's own script fixes both, and the partitions
 take it up at their next build, since any change to a partition's database
-sends the top back to its tree. The sketch's clock ECO routes its changed nets in a scratch session with
+sends the top back to its tree. The sketch's clock ECO routed its changed nets in a scratch session with
 every other net held as special wiring; the router checks no end-of-line or
 corner rule against special wiring, which left 418 markers that sign-off
-reads (`runs/sketch_hold_eco_1.rst`), and the trial with the neighbours as
-regular wiring did not converge. The sketch's hold ECO moved two macro leaf
-buffers to SLVT, which takes VSS drop over 1% by 0.0021 points there; it
-judges hold, not IR. The top's route kept a 0.3 um M6 strip along every
+reads (`runs/sketch_hold_eco_1.rst`). The scratch session now keeps the
+nets within 0.8 um of the rerouted ones as regular wiring and holds the
+rest as boxes of shape type COREWIRE (commit cbb632b), the form in which a
+trial fell to 90 router violations in 6 iterations; it has not yet been
+built through the router's full iterations. The sketch's hold ECO moved two
+macro leaf buffers to SLVT, which took VSS drop over 1% by 0.0021 points
+there; it now never swaps a clock buffer to SLVT (commit e6acff7), which is
+not yet built either. The top's route kept a 0.3 um M6 strip along every
 partition edge, and net12971 still sits inside it beside lane 3, so that
 strip is no cure; the top's mutants check leaves survivors 1, 10 and 27 of
 its full draw (two request queue hit and create terms of the sketch and one
