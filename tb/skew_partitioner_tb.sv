@@ -18,6 +18,8 @@ module skew_partitioner_tb;
   localparam int FABRIC_RESET_EXTRA_WAIT_STATES = 4;
   localparam int CORE_RESET_FLAG_CYCLES = 8;
   localparam int PROBE_SPACING = 16;
+  localparam int SHARED_ROUNDS = 11;
+  localparam int SHARED_GROUP_CYCLES = 12;
 
   // Key sources of a lane
   localparam int KEY_NONE = 0;
@@ -2833,6 +2835,7 @@ module skew_partitioner_tb;
     queue_room();
     return_rotation();
     merge_order();
+    shared_entry_room();
     high_counts();
     probe_table("hot bank end");
   endtask
@@ -2977,6 +2980,7 @@ module skew_partitioner_tb;
   } timed_tuple_t;
 
   timed_tuple_t timed_tuples [$];
+  string timed_group_note [int];
 
   function automatic void send_timed(int lane, logic [31:0] key, longint first_cycle, int group, int offset, bit held);
     timed_tuple_t tuple;
@@ -3026,6 +3030,9 @@ module skew_partitioner_tb;
           held_latency[tuple.group] = latency;
         end
       end
+      if (message != "" && timed_group_note.exists(tuple.group)) begin
+        message = {message, " (", timed_group_note[tuple.group], ")"};
+      end
       if (message != "") begin
         failures++;
         if (failures <= 10) begin
@@ -3038,6 +3045,7 @@ module skew_partitioner_tb;
     $display("[%0t] %s: %0d tuples in %0d groups, %0d off their planned cycles", $time, what, timed_tuples.size(),
              first_input.size(), failures);
     timed_tuples = {};
+    timed_group_note.delete();
   endfunction
 
   // Rule: lanes whose requests all fit a queue are accepted together, and
@@ -3186,6 +3194,110 @@ module skew_partitioner_tb;
     wait_sent();
     drain("merge order");
     check_timed("merge order");
+  endtask
+
+  function automatic int lowest_lane(logic [3:0] lanes);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (lanes[lane]) begin
+        return lane;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int highest_lane(logic [3:0] lanes);
+    for (int lane = LANE_COUNT - 1; lane >= 0; lane--) begin
+      if (lanes[lane]) begin
+        return lane;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Rule: a request to a word that another lane's queued entry holds shares
+  // that entry and takes no room
+  // Two entries of other words go ahead of the key's entry, lane 3 starts an
+  // entry of another word after it, and two other lanes then send the key,
+  // which reaches the queue as the key's entry leaves it. All four lanes
+  // follow, and they fit at once only when neither request of the key took an
+  // entry. Each queue gets ten such groups, which place the key's entry at
+  // each of the five queue positions with each lane sharing it, and one
+  // control group in which the lane that started the entry sends the key
+  // again. That request takes an entry of its own, so the four lanes wait.
+  task automatic shared_entry_room();
+    logic [3:0] pairs [5] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010};
+    logic [31:0] key;
+    logic [3:0] lanes;
+    logic [3:0] sharers;
+    longint start;
+    int group;
+    int creator;
+    bit control;
+    group = 0;
+    start = core_cycle + 4;
+    for (int row = 0; row < row_total; row++) begin
+      for (int bank = 0; bank < bank_total; bank++) begin
+        for (int round = 0; round < SHARED_ROUNDS; round++) begin
+          control = round == SHARED_ROUNDS - 1;
+          sharers = round < 5 ? pairs[round] : ~pairs[round % 5];
+          do begin
+            creator = $urandom_range(LANE_COUNT - 1, 0);
+          end while (sharers[creator]);
+          start_scenario();
+
+          // Send two other words, the key, and another word on lane 3
+          lanes = random_lanes(2);
+          for (int lane = 0; lane < lane_total; lane++) begin
+            if (lanes[lane]) begin
+              send_timed(lane, scenario_key(row, bank), start, group, 0, 1'b0);
+            end
+          end
+          key = scenario_key(row, bank);
+          send_timed(creator, key, start, group, 1, 1'b0);
+          send_timed(3, scenario_key(row, bank), start, group, 2, 1'b0);
+
+          // Send the key again from two other lanes, or from its own lane in the control
+          if (control) begin
+            send_timed(creator, key, start, group, 3, 1'b0);
+          end else begin
+            for (int lane = 0; lane < lane_total; lane++) begin
+              if (sharers[lane]) begin
+                send_timed(lane, key, start, group, 3, 1'b0);
+              end
+            end
+          end
+
+          // Send four lanes that fit only beside a shared entry
+          for (int lane = 0; lane < lane_total; lane++) begin
+            send_timed(lane, scenario_key(row, bank), start, group, 5, control);
+          end
+          if (control) begin
+            timed_group_note[group] = $sformatf("row %0d bank %0d: key %08h again from lane %0d %s", row, bank, key,
+                                                creator, "takes a second entry, so the four lanes after it wait");
+          end else begin
+            timed_group_note[group] = $sformatf("row %0d bank %0d: key %08h from lanes %0d and %0d %s %0d, %s", row,
+                                                bank, key, lowest_lane(sharers), highest_lane(sharers),
+                                                "shares the entry of lane", creator, "so the four lanes after it fit");
+          end
+          group++;
+          start += SHARED_GROUP_CYCLES;
+        end
+      end
+    end
+    $display("[%0t] hot_bank: %0d groups in which two lanes share a queued entry, and %0d controls", $time,
+             group - row_total * bank_total, row_total * bank_total);
+    wait_sent();
+    drain("shared entry room");
+    check_timed("shared entry room");
+  endtask
+
+  task automatic test_shared_entry_room();
+    watchdog_cycles = 20000;
+    record_outputs = 1'b1;
+    bring_up(START_BOTH);
+    program_sorted_splitters(longint'(ZIPF_KEYS));
+    set_group_width(4);
+    shared_entry_room();
   endtask
 
   // Rule: counters saturate at 65535, and every count returns to its lane
@@ -3781,6 +3893,7 @@ module skew_partitioner_tb;
       "reset_both": test_reset_both();
       "hot_bank": test_hot_bank();
       "group_width": test_group_width();
+      "shared_entry_room": test_shared_entry_room();
       "table_refresh": test_table_refresh();
       "least_replace": test_least_replace();
       "reset_splitter": test_reset_splitter();
