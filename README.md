@@ -151,7 +151,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Lane-to-sketch skew | 50 ps | worst pair 144.6 ps at SS, 102.0 ps at FF, flat | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db | open |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within 1.0%; sketch 0.76% VDD, 1.0021% VSS; top 11.913% VDD and 9.643% VSS at the sketch (the check's point load, listed as a tool limit; `scripts/ir_partition_feed.py`: VDD 1.046%, VSS 1.105%, pass) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | met on the lane; open on the sketch (VSS) and at the top |
 | Scan | full scan, every flop but the reset synchronizers | a pattern shifts through every chain of the routed netlists | `scripts/scan_shift.py --stage final` on the builds of commit 7b252db | met |
-| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | met on every level |
+| Mutants | 85% and 70% | lane 27 of 30 and 16 of 20; sketch 30 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | lane and sketch: their sign-off of 2026-12-25 and 2026-12-26; top: `signoff --only design,bench,mutants` on the RTL of commit 7d43ffa with the bench of commit 0ca8d9b | met on every level |
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
 | Gate simulation, equivalence, DRC, LVS, power | pass | gate simulation, equivalence, LVS and power pass on every level (LVS traces metal to the pins; the kit has no LVS deck); DRC passes on the lane and fails on the sketch and at the top (the sketch's clock ECO) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | open (DRC) |
@@ -218,11 +218,14 @@ macro leaf buffers to SLVT, which took VSS drop over 1% by 0.0021 points
 there; it now never swaps a clock buffer to SLVT (commit e6acff7), which is
 not yet built either. The top's route kept a 0.3 um M6 strip along every
 partition edge, and net12971 still sits inside it beside lane 3, so that
-strip is no cure; the top's mutants check leaves survivors 1, 10 and 27 of
-its full draw (two request queue hit and create terms of the sketch and one
-bit of the accept logic's count of other lanes) and 92 and 98 of its control
-draw (an output stage's skid flag and a request queue's blocked term), with
-no test written for them yet.
+strip is no cure. On the repaired RTL (commit 7d43ffa) the top's mutation
+check leaves survivors 10 and 31 of its full draw, both equivalent at the
+ports (bit 0 of a count compared with 2; a push valid inside a term that
+every user gates with it again), and 92 of its control draw (an output
+stage's main register loading idle data while `outL_valid` is low, in
+fields the interface leaves undefined then); the shared-entry room check in
+the hot_bank run catches the request queues' sharing mutants (1, 27, 97 and
+105).
 
 ## Building and testing
 
