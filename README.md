@@ -96,10 +96,11 @@ row names another.
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
   session on this machine.
-- CI (`.ci/run`) passed at commit 69d1b65 in a fresh clone with an empty
-  home folder in 26 minutes, beside a routing trial ("ci: 9 passed, 0
-  failed"); CI runs the flow through global placement, so the ECO scripts
-  are not part of it.
+- CI (`.ci/run`) passed at commit 4878306 in a fresh clone with an empty
+  home folder ("ci: 9 passed, 0 failed"), in 60 minutes at low priority
+  beside three layout runs (26 minutes at commit 69d1b65 beside one); it now
+  also builds the reset probe. CI runs the flow through global placement,
+  so the ECO scripts are not part of it.
 
 The RTL is frozen at commit fe0b34c, the commit of the functional repairs
 above (tag `rtl-freeze-2`; `make compare-traces` names the commit, since a
