@@ -67,3 +67,8 @@ sketch_partition_hold_eco_1,sketch_partition,hold ECO stage after the clock ECO 
 sketch_partition_eco_trial_neighbours,sketch_partition,clock ECO scratch route with the routed nets' 42325 neighbours as regular wiring (make in a second work tree at commit 539cb95; stopped at the eighth iteration; 30.7 GB),not read,not read,not read,0,1286 (router),not read
 skew_partitioner_rebuild_7,skew_partitioner,make from the clock tree at commit 7b252db on the hold ECO sketch's views (route 57 min; ECO 44 min; 473 swaps; whole signoff),+2.9 (sign-off SS),not read,+2.9 (sign-off FF),0,2 (sign-off routing; net12971),4256
 sketch_partition_eco_trial_neighbours_truncated,sketch_partition,the neighbours trial with held special wire boxes of shape type COREWIRE (truncated ends) instead of NONE (scratch session alone on the DEF of the second work tree; 6 iterations; 29 min at 8 threads; 30 GB; not taken back),not read,not read,not read,0,90 (router),not read
+skew_partitioner_placement_27d5b08,skew_partitioner,detailed placement (repaired table; ideal clocks),-34.0,-38.0,not run,not run,not run,not read
+skew_partitioner_placement_fe0b34c,skew_partitioner,detailed placement (synchronizer left at the west edge by the placer),-258.75,-13771.19,not run,not run,not run,not read
+skew_partitioner_placement_fe0b34c_hook_east,skew_partitioner,detailed placement (synchronizer hook on a short east row),-343.36,-17919.48,not run,not run,not run,not read
+skew_partitioner_placement_fe0b34c_hook_middle,skew_partitioner,detailed placement (synchronizer in the north channel; reset through the command decode),-340.25,-6266.15,not run,not run,not run,not read
+skew_partitioner_placement_7d43ffa,skew_partitioner,detailed placement (clear_start without the reset term),42.2,0.0,not run,not run,not run,not read

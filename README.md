@@ -26,17 +26,22 @@ AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`). Only the top's
 RTL and constraints changed. The top has been synthesized and placed with
 the repairs, but not yet routed or signed off, so every figure of the top
 below, and the flat figures, come from the layout of commit 7b252db, before
-the repairs. The lane and the sketch are being rebuilt by `make` on a new
-machine from an empty build folder, with the sketch's clock ECO route and
-hold ECO changed (commits cbb632b and e6acff7); their figures below also
-come from the earlier builds. On 2026-12-26 `signoff` ran whole on the
+the repairs. On a new machine with an empty build folder, `make` rebuilt the lane
+to GDS (its own run below) and the sketch through its global route; the
+sketch's detailed route was still running when this status was written, and
+its clock ECO route and hold ECO have changed (commits cbb632b and e6acff7),
+so the sketch's figures below come from its earlier build. On 2026-12-26 `signoff` ran whole on the
 sketch and on the top of commit 7b252db (`--record`), and the project's own
 checks ran on that build; the figures below come from those runs unless a
 row names another.
 
-- **Lane partition: signed off.** SIGNOFF PASS, 26 checks (signoff 1.6d,
-  `make signoff` run of 2026-12-25 at commit ee7d087), setup +6.6 ps, hold
-  +7.7 ps, cell area 2,859.4 um2.
+- **Lane partition: signed off.** SIGNOFF PASS, 27 checks (signoff 1.6d,
+  `signoff run signoff/lane_partition.toml -j 4` of 2026-12-26 on the make
+  build from an empty build folder at commit 48f0771, whose lane inputs are
+  unchanged since; `build/signoff_all/lane_early_run`), setup +6.55 ps, hold
+  +7.68 ps, cell area 2,859.4 um2, the same figures as the `make signoff` run
+  of 2026-12-25 at commit ee7d087. Detailed route: 0 violations after 4 h 22
+  min on four threads beside the sketch's and the top's runs.
 - **Sketch partition: timing and clocks closed, FAIL on routing, DRC and
   IR.** SIGNOFF FAIL, 24 checks pass: setup +3.8 ps at SS, hold +3.1 ps at
   FF and +11.2 ps at TT in both modes, clock slew 56.4 ps (limit 60 ps), port
