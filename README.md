@@ -40,8 +40,9 @@ row names another.
   build from an empty build folder at commit 48f0771, whose lane inputs are
   unchanged since; `build/signoff_all/lane_early_run`), setup +6.55 ps, hold
   +7.68 ps, cell area 2,859.4 um2, the same figures as the `make signoff` run
-  of 2026-12-25 at commit ee7d087. Detailed route: 0 violations after 4 h 22
-  min on four threads beside the sketch's and the top's runs.
+  of 2026-12-25 at commit ee7d087. Detailed route: 0 violations in 4 h 09
+  min on four threads (1 h 28 min before), beside the sketch's and the top's
+  runs.
 - **Sketch partition: timing and clocks closed, FAIL on routing, DRC and
   IR.** SIGNOFF FAIL, 24 checks pass: setup +3.8 ps at SS, hold +3.1 ps at
   FF and +11.2 ps at TT in both modes, clock slew 56.4 ps (limit 60 ps), port
