@@ -132,7 +132,7 @@ LAST_ECO = $(if $(wildcard flow/$(1)/hold_eco.tcl),hold,eco)
 # A level may decide its timing ECO with a script of its own
 ECO_TIMING = $(firstword $(wildcard flow/$(1)/eco_timing.tcl) flow/backend/eco_timing.tcl)
 CTS_SCRIPTS_lane_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_lane.tcl flow/backend/post_cts_lane.tcl
-CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl \
+CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_sketch.tcl flow/backend/balance_clock_leaves.tcl \
 	flow/backend/post_cts_sketch.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
 	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl $(foreach block,$(PARTITIONS),build/$(block)/views.hash)

@@ -153,6 +153,11 @@ puts "Macro clock drivers: $macro_drivers, for [llength $::macro_clock_pins] mac
 global_connect
 estimate_parasitics -placement
 
+# Delay early clock leaves (CLOCK_LEAF_EARLY_PS)
+source flow/backend/balance_clock_leaves.tcl
+balance_clock_leaves $::env(CLOCK_LEAF_EARLY_PS) BUFx2_ASAP7_75t_L
+global_connect
+
 # Flow-only hold margin on the macro clock pins
 # Sign-off read the macro read-address inputs 11.6 ps short of hold at FF
 # where the flow read them met at its 10 ps margin. This margin on the

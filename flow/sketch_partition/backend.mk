@@ -10,6 +10,9 @@ export POST_CTS_TCL = flow/backend/post_cts_sketch.tcl
 
 # Clock leaves and macro hold margin (post_cts_sketch.tcl)
 export CLOCK_LEAF_SPAN_UM = 40
+# Leaves that arrive this much (ps) before the median register are delayed
+# (balance_clock_leaves.tcl)
+export CLOCK_LEAF_EARLY_PS = 10
 export MACRO_HOLD_UNCERTAINTY = 41
 # A copy of the leaf buffer for the macro clock pins of each leaf (1) or
 # the macro pins on the leaf itself (0)
