@@ -389,3 +389,24 @@ ci-top:
 	@echo "ci: top constraints"
 	$(MAKE) synth-skew_partitioner
 	signoff run signoff/skew_partitioner.toml -j 4 -D views=. --early build/skew_partitioner/synth.v --out $(CI_OUT)/early_top
+
+# Fairness ECO
+# The frozen RTL is left as it is, and the ECO's RTL is the patch applied to a
+# copy in build/eco/rtl. Its bench runs under the probe top that copies the
+# sketch's lane ports, and the bench holds them to the ECO's accept rule.
+ECO_OUT ?= build/eco
+ECO_PATCH := eco/fairness.patch
+ECO_BENCH_TESTS ?= fairness,uniform,zipf,latency,backpressure,ahb,clear,hotset,reset_core,reset_fabric,reset_both,hot_bank,group_width
+.PHONY: eco-rtl eco-bench eco-bench-base
+eco-rtl:
+	rm -rf $(ECO_OUT)/rtl
+	mkdir -p $(ECO_OUT)
+	cp -R rtl $(ECO_OUT)/rtl
+	patch -p1 --batch --forward -d $(ECO_OUT) -i $(CURDIR)/$(ECO_PATCH)
+
+eco-bench: eco-rtl
+	scripts/eco_bench.sh $(ECO_OUT) eco $(ECO_BENCH_TESTS) $(ECO_OUT)/bench
+
+# The fairness run on the frozen RTL, which must fail against the ECO's rule
+eco-bench-base:
+	scripts/eco_bench.sh . eco fairness $(ECO_OUT)/bench_base fail

@@ -304,6 +304,14 @@ AHB-Lite access meeting a core reset         Ends with OKAY when the core execut
 Fabric reset in mid-access                   The access may or may not be executed in the core (free).
 ===========================================  ==================================================================
 
+The ECO revision has the same ports, registers and rules except for several
+lanes on one queue. A lane is refused when it requests and is not accepted.
+In the ECO revision a lane refused in the previous cycle is also accepted when
+each of its three queues has room for every lane refused in that cycle. It can
+therefore go ahead of a lane that has just started requesting, so tuples can
+leave in other cycles than in the base revision. Each lane still returns its
+tuples in order, and the throughput limit is the same.
+
 AHB-Lite registers
 ------------------
 

@@ -643,3 +643,18 @@ to a copy and a script on the routed sketch database. The lanes, the top and
 the clock tree stay frozen, at most 400 cells are added or moved in the
 sketch, and the new flops join existing clock leaves and scan chains. Both
 revisions are signed off with both loops meeting setup in flat timing.
+
+A lane is refused in a cycle when it requests and its accept is low, also
+under the hold of a clear or a reset. Four flops, cleared by reset, record the
+refused lanes. In the ECO revision a lane refused in the previous cycle is
+accepted when each of its queues has room for every lane refused in that
+cycle, wherever those lanes request. Otherwise the base rule applies, so a
+lane is still accepted when each of its queues has room for every lane
+requesting it. No more lanes than were refused can take a queue by the new
+condition, so no queue is overfilled and the room flags are kept as before.
+
+The refused lanes are counted once for all queues, because a count for each
+queue would take several times the cells that the ECO may add. The ECO's RTL
+is ``eco/fairness.patch``, and ``make eco-bench`` runs the testbench on the
+patched copy with the ``fairness`` run, which compares every lane's accept at
+the sketch's ports with this rule.

@@ -123,8 +123,9 @@ class KeySource:
 
 class Partitioner:
 
-    def __init__(self, queue_depth, return_slots, source, checking=False):
+    def __init__(self, queue_depth, return_slots, source, checking=False, revision="base"):
         self.queue_depth = queue_depth
+        self.revision = revision
         self.return_slots = return_slots
         self.source = source
         self.checking = checking
@@ -159,6 +160,8 @@ class Partitioner:
 
         # sketch partition
         self.room = [queue_depth] * QUEUES
+        self.refused_last = [False] * LANES
+        self.waiting_accepts = 0
         self.push_stage = []
         self.queues = [collections.deque() for queue in range(QUEUES)]
         self.memory = [[[0] * COUNTERS_PER_WORD for word in range(WORDS)] for queue in range(QUEUES)]
@@ -353,19 +356,26 @@ class Partitioner:
                 assert len(entries) <= self.queue_depth, f"queue {queue} overflow at cycle {self.cycle}"
 
     # accept rule
+    # In the ECO revision a lane refused in the previous cycle is also taken
+    # when each of its queues has room for every lane refused then.
     def accept(self, requests):
         demand = [0] * QUEUES
         for record in requests:
             if record is not None:
                 for queue, word, slot in record.fields:
                     demand[queue] += 1
+        waiting = sum(self.refused_last)
         accepted = [False] * LANES
         pushes = []
         pending = [0] * QUEUES
         for lane, record in enumerate(requests):
             if record is None:
                 continue
-            if all(self.room[queue] >= demand[queue] for queue, word, slot in record.fields):
+            fits = all(self.room[queue] >= demand[queue] for queue, word, slot in record.fields)
+            if not fits and self.revision == "eco" and self.refused_last[lane]:
+                fits = all(self.room[queue] >= waiting for queue, word, slot in record.fields)
+                self.waiting_accepts += fits
+            if fits:
                 accepted[lane] = True
                 for queue, word, slot in record.fields:
                     pushes.append((queue, lane, word, slot, self.next_tag[lane]))
@@ -486,6 +496,7 @@ class Partitioner:
 
         requests = [self.request(lane) for lane in range(LANES)]
         accepted, pushes, pending = self.accept(requests)
+        self.refused_last = [requests[lane] is not None and not accepted[lane] for lane in range(LANES)]
         self.room = [self.queue_depth - len(self.queues[queue]) - pending[queue] for queue in range(QUEUES)]
 
         offers = [self.collect(lane, ports) for lane in range(LANES)]
@@ -558,10 +569,10 @@ class Partitioner:
                 assert count >= min(self.true_counts[key], COUNTER_LIMIT), f"row {row} under-estimates key {key}"
 
 
-def run(workload, cycles, warmup, queue_depth, return_slots, seed, checking=False, quiet=False):
+def run(workload, cycles, warmup, queue_depth, return_slots, seed, checking=False, quiet=False, revision="base"):
     total = warmup + cycles
     source = KeySource(make_keys(workload, total + 64, seed))
-    model = Partitioner(queue_depth, return_slots, source, checking)
+    model = Partitioner(queue_depth, return_slots, source, checking, revision)
     model.measure_start = warmup
     model.measure_end = total
     started = time.time()
@@ -589,7 +600,7 @@ def measure_latency():
     return model.latencies[0]
 
 
-def check_directed_return_slots(return_slots):
+def check_directed_return_slots(return_slots, revision):
     # every lane sends bursts of one hot key and keys of three other row-0 banks
     generator = numpy.random.default_rng(7)
     keys = [0]
@@ -607,7 +618,7 @@ def check_directed_return_slots(return_slots):
         for burst in range(500):
             stream += [keys[generator.integers(0, len(keys))]] * int(generator.integers(1, 5))
         lane_keys.append(stream)
-    model = Partitioner(8, return_slots, KeySource(lane_keys), checking=True)
+    model = Partitioner(8, return_slots, KeySource(lane_keys), checking=True, revision=revision)
     model.drain(20000)
     model.check_sketch()
     return model
@@ -624,7 +635,7 @@ def check_replacements():
     return model
 
 
-def self_test():
+def self_test(revision):
     # uncontended latency
     latency = measure_latency()
     print(f"check latency {latency} cycles", flush=True)
@@ -636,14 +647,14 @@ def self_test():
 
     # four lanes on four banks of row 0
     for return_slots in (1, 2):
-        model = check_directed_return_slots(return_slots)
+        model = check_directed_return_slots(return_slots, revision)
         print(f"check directed return slots {return_slots}: {model.issued} tags issued, {model.finished} completed", flush=True)
         assert model.issued == model.finished
 
     # both workloads with every invariant
     for workload in ("uniform", "zipf"):
         for queue_depth, return_slots in ((4, 1), (5, 2), (8, 2)):
-            model = run(workload, 3000, 500, queue_depth, return_slots, 11, checking=True, quiet=True)
+            model = run(workload, 3000, 500, queue_depth, return_slots, 11, checking=True, quiet=True, revision=revision)
             model.source.limit = list(model.source.position)
             model.drain()
             model.check_sketch()
@@ -662,10 +673,14 @@ def main(arguments=None):
     parser.add_argument("--return-slots", type=int, default=2, choices=(1, 2))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="accept rule of the base revision or of the fairness ECO")
     options = parser.parse_args(arguments)
 
     if options.check:
-        self_test()
+        if options.revision != "base":
+            print(f"check revision {options.revision}", flush=True)
+        self_test(options.revision)
         return 0
 
     if options.workload == "latency":
@@ -675,10 +690,14 @@ def main(arguments=None):
     print(f"run {options.workload} queue depth {options.queue_depth} return slots {options.return_slots} "
           f"seed {options.seed} warm-up {options.warmup} measured {options.cycles} cycles", flush=True)
     started = time.time()
-    model = run(options.workload, options.cycles, options.warmup, options.queue_depth, options.return_slots, options.seed)
+    model = run(options.workload, options.cycles, options.warmup, options.queue_depth, options.return_slots, options.seed,
+                revision=options.revision)
     throughput = model.transfers / options.cycles
     print(f"pops {model.pops} merges {model.merges} replacements {model.replacements} refreshes {model.refreshes} "
           f"least estimate {model.least_estimate} run time {time.time() - started:.0f} s", flush=True)
+    if options.revision != "base":
+        print(f"revision {options.revision}: {model.waiting_accepts} accepts of waiting lanes that the base rule refuses",
+              flush=True)
     print(f"FIGURE tuples_per_cycle_{options.workload} {throughput:.4f}", flush=True)
     return 0
 

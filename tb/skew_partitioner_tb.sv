@@ -55,6 +55,7 @@ module skew_partitioner_tb;
 
   // Run settings
   string test_name = "uniform";
+  string revision = "base";
   int unsigned seed = 1;
   real core_period_ns = 1.176;
   int error_count = 0;
@@ -3704,6 +3705,244 @@ module skew_partitioner_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lanes contending for one full queue
+
+  // Rule: a lane is accepted when each of its queues has room for every lane
+  // requesting it. In the ECO revision a lane refused in the previous cycle is
+  // also accepted when each of its queues has room for every lane refused in
+  // the previous cycle. A lane is refused when it requests and its accept is
+  // low. The rule is checked at the sketch partition's lane ports, which the
+  // probe top fairness_probe copies into sketch_request and sketch_accept.
+  // The bench follows each queue's room from the accepts that it sees. This
+  // holds only while every bank takes one entry per cycle and no request
+  // merges, so each lane sends its own words to the shared queue and uses
+  // banks of its own in rows 1 and 2.
+
+  localparam int QUEUE_COUNT = ROW_COUNT * 8;
+  localparam int FAIR_BANK = 5;
+  localparam int FAIR_KEYS = 32;
+  localparam int FAIR_TUPLES = 600;
+  localparam int FAIR_GAP = 14;
+
+  logic [LANE_COUNT-1:0][QUEUE_COUNT-1:0] sketch_request = '0;
+  logic [LANE_COUNT-1:0] sketch_accept = '0;
+  bit sketch_ports_probed = 1'b0;
+
+  bit accept_checks_enabled = 1'b0;
+  bit eco_revision = 1'b0;
+  int room_model [QUEUE_COUNT];
+  int occupancy_model [QUEUE_COUNT];
+  int insert_model [QUEUE_COUNT];
+  bit refused_before [LANE_COUNT];
+  int refusal_run [LANE_COUNT];
+  int longest_refusal [LANE_COUNT];
+  longint accept_cycles = 0;
+  longint accept_mismatches = 0;
+  longint waiting_first = 0;
+
+  function automatic void start_accept_checks();
+    for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+      room_model[queue] = QUEUE_DEPTH;
+      occupancy_model[queue] = 0;
+      insert_model[queue] = 0;
+    end
+    for (int lane = 0; lane < lane_total; lane++) begin
+      refused_before[lane] = 1'b0;
+      refusal_run[lane] = 0;
+      longest_refusal[lane] = 0;
+    end
+    accept_cycles = 0;
+    accept_mismatches = 0;
+    waiting_first = 0;
+    eco_revision = revision == "eco";
+    accept_checks_enabled = 1'b1;
+  endfunction
+
+  function automatic string lane_queues_text(int lane);
+    string text;
+    text = "";
+    for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+      if (sketch_request[lane][queue]) begin
+        text = {text, $sformatf(" queue %0d room %0d", queue, room_model[queue])};
+      end
+    end
+    return text;
+  endfunction
+
+  // Expected accepts of one cycle, then the room that they leave
+  function automatic void check_accepts();
+    int demand [QUEUE_COUNT];
+    int taken [QUEUE_COUNT];
+    bit requesting [LANE_COUNT];
+    bit expected;
+    bit fits_all;
+    bit fits_waiting;
+    bit went_first;
+    int waiting;
+    int pop;
+    string state;
+
+    // Count requests and waiting lanes
+    waiting = 0;
+    for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+      demand[queue] = 0;
+      taken[queue] = 0;
+    end
+    for (int lane = 0; lane < lane_total; lane++) begin
+      requesting[lane] = |sketch_request[lane];
+      waiting += int'(refused_before[lane]);
+      for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+        demand[queue] += int'(sketch_request[lane][queue]);
+      end
+    end
+
+    // Hold each accept to the revision's rule
+    for (int lane = 0; lane < lane_total; lane++) begin
+      expected = 1'b1;
+      if (requesting[lane]) begin
+        fits_all = 1'b1;
+        fits_waiting = refused_before[lane];
+        for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+          if (sketch_request[lane][queue] && room_model[queue] < demand[queue]) begin
+            fits_all = 1'b0;
+          end
+          if (sketch_request[lane][queue] && room_model[queue] < waiting) begin
+            fits_waiting = 1'b0;
+          end
+        end
+        expected = fits_all || (eco_revision && fits_waiting);
+      end
+      if (sketch_accept[lane] != expected) begin
+        accept_mismatches++;
+        state = "not waiting";
+        if (refused_before[lane]) begin
+          state = "waiting";
+        end
+        if (accept_mismatches <= 10) begin
+          fail($sformatf("lane %0d: accept %0d, the %s rule gives %0d (%0d lanes waiting, this lane %s;%s)", lane,
+                         sketch_accept[lane], revision, expected, waiting, state, lane_queues_text(lane)));
+        end else begin
+          error_count++;
+        end
+      end
+    end
+
+    // Count the cycles in which a waiting lane goes ahead of a lane on one of its queues
+    went_first = 1'b0;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      for (int other = 0; other < lane_total; other++) begin
+        if (refused_before[lane] && sketch_accept[lane] && requesting[lane] && !refused_before[other]
+            && !sketch_accept[other] && |(sketch_request[lane] & sketch_request[other])) begin
+          went_first = 1'b1;
+        end
+      end
+    end
+    if (went_first) begin
+      waiting_first++;
+    end
+
+    // Room after this cycle's inserts, one pop per queue that holds an entry, and the accepts
+    for (int lane = 0; lane < lane_total; lane++) begin
+      for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+        taken[queue] += int'(sketch_accept[lane] && sketch_request[lane][queue]);
+      end
+    end
+    for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
+      pop = occupancy_model[queue] > 0 ? 1 : 0;
+      occupancy_model[queue] += insert_model[queue] - pop;
+      room_model[queue] = QUEUE_DEPTH - occupancy_model[queue] - taken[queue];
+      insert_model[queue] = taken[queue];
+      if (room_model[queue] < 0) begin
+        fail($sformatf("queue %0d: %0d requests accepted with room for %0d", queue, taken[queue],
+                       room_model[queue] + taken[queue]));
+      end
+    end
+
+    // Record the refused lanes
+    for (int lane = 0; lane < lane_total; lane++) begin
+      refused_before[lane] = requesting[lane] && !sketch_accept[lane];
+      refusal_run[lane] = refused_before[lane] ? refusal_run[lane] + 1 : 0;
+      if (refusal_run[lane] > longest_refusal[lane]) begin
+        longest_refusal[lane] = refusal_run[lane];
+      end
+    end
+    accept_cycles++;
+  endfunction
+
+  always @(posedge core_strobe) begin
+    if (accept_checks_enabled) begin
+      check_accepts();
+    end
+  end
+
+  // Key on the shared bank of row 0 and on the lane's own banks of rows 1 and 2
+  // Word bits 1 and 0 equal the lane, so no two lanes share a word.
+  function automatic logic [31:0] contending_key(int lane);
+    logic [31:0] key;
+    logic [HASH_WIDTH-1:0] hash;
+    do begin
+      key = $urandom;
+      hash = hash_row(0, key);
+    end while (int'(hash[2:0]) != FAIR_BANK || int'(hash[4:3]) != lane || bank_of(1, key) != 2 * lane
+               || bank_of(2, key) != 2 * lane + 1);
+    return key;
+  endfunction
+
+  task automatic test_fairness();
+    logic [31:0] keys [LANE_COUNT][FAIR_KEYS];
+    longint start;
+    longint cursor;
+    int count;
+    int burst;
+    watchdog_cycles = 30000;
+    record_outputs = 1'b1;
+    if (!sketch_ports_probed) begin
+      fail("fairness: the sketch's lane ports are not connected, run it under the probe top fairness_probe");
+      return;
+    end
+    bring_up(START_BOTH);
+    program_sorted_splitters(longint'(ZIPF_KEYS));
+    set_group_width(4);
+    restart_allowed = 1'b1;
+
+    // Send every lane's tuples to row 0 bank FAIR_BANK in bursts of one to four
+    // The lanes fall idle between bursts, so lanes that start requesting meet
+    // lanes that wait for the full queue.
+    start = core_cycle + 8;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      for (int position = 0; position < FAIR_KEYS; position++) begin
+        keys[lane][position] = contending_key(lane);
+      end
+      cursor = start + longint'($urandom_range(FAIR_GAP, 0));
+      count = 0;
+      while (count < FAIR_TUPLES) begin
+        burst = $urandom_range(4, 1);
+        for (int position = 0; position < burst && count < FAIR_TUPLES; position++) begin
+          void'(send(lane, keys[lane][$urandom_range(FAIR_KEYS - 1, 0)], cursor + position));
+          count++;
+        end
+        cursor += burst + longint'($urandom_range(FAIR_GAP, 2));
+      end
+    end
+    $display("[%0t] fairness: %0d tuples a lane in bursts on row 0 bank %0d, %s rule", $time, FAIR_TUPLES, FAIR_BANK,
+             revision);
+    start_accept_checks();
+    wait_sent();
+    drain("fairness");
+    accept_checks_enabled = 1'b0;
+
+    // Report
+    $display("[%0t] fairness: %0d cycles checked against the %s rule, %0d accepts differ from it", $time,
+             accept_cycles, revision, accept_mismatches);
+    $display("[%0t] fairness: a waiting lane went ahead of another lane in %0d cycles", $time, waiting_first);
+    $display("[%0t] fairness: longest run of refusals %0d/%0d/%0d/%0d cycles on lanes 0 to 3", $time,
+             longest_refusal[0], longest_refusal[1], longest_refusal[2], longest_refusal[3]);
+    if (eco_revision && waiting_first == 0) begin
+      fail("fairness: no waiting lane went ahead of another, so the run did not reach the ECO rule");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Core reset skew in a splitter write
 
   // The core reset reaches the partitions over nets of different delay. The
@@ -3862,6 +4101,7 @@ module skew_partitioner_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
     trace_bus = $test$plusargs("trace_bus");
     trace_lane = $test$plusargs("trace_lane");
     void'($urandom(seed));
@@ -3873,6 +4113,12 @@ module skew_partitioner_tb;
     #0.1;
     $display("[%0t] %s: seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, %0d hot-set entries", $time,
              test_name, seed, core_period_ns, FABRIC_PERIOD_NS, ENTRIES);
+    if (revision != "base") begin
+      $display("[%0t] %s: revision %s", $time, test_name, revision);
+    end
+    if (revision != "base" && revision != "eco") begin
+      fail($sformatf("unknown revision %s, expected base or eco", revision));
+    end
     case (test_name)
       "uniform": test_workload(1'b0);
       "zipf": test_workload(1'b1);
@@ -3897,6 +4143,7 @@ module skew_partitioner_tb;
       "table_refresh": test_table_refresh();
       "least_replace": test_least_replace();
       "reset_splitter": test_reset_splitter();
+      "fairness": test_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
