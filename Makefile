@@ -42,7 +42,7 @@ flow/pin_order.txt: FORCE
 # Stage inputs
 COMMON := flow/common.mk
 # The sources that each level's configuration reads
-SYNTH_INPUTS_sketch_partition = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv \
+SYNTH_INPUTS_sketch_partition = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv rtl/lib/keep_buffer.sv \
 	$(sort $(wildcard rtl/sketch/*.sv))
 SYNTH_INPUTS_lane_partition = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
 SYNTH_INPUTS_skew_partitioner = $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv)) \

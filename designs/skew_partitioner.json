@@ -4,6 +4,7 @@
     "rtl/lib/skew_partitioner_pkg.sv",
     "rtl/lib/bit_synchronizer.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/keep_buffer.sv",
     "rtl/lib/counter_bank_ram.sv",
     "rtl/lib/reset_synchronizer.sv",
     "rtl/sketch/*.sv",

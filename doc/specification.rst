@@ -653,6 +653,12 @@ lane is still accepted when each of its queues has room for every lane
 requesting it. No more lanes than were refused can take a queue by the new
 condition, so no queue is overfilled and the room flags are kept as before.
 
+The base revision already passes each lane's accept through a kept buffer
+(``keep_buffer``), and every user of the accept reads the buffer's output.
+Without it, synthesis folds the decision into the room flags' next state, so
+the ECO would have to rebuild that logic as well. The ECO changes the decision
+ahead of the buffers.
+
 The refused lanes are counted once for all queues, because a count for each
 queue would take several times the cells that the ECO may add. The ECO's RTL
 is ``eco/fairness.patch``, and ``make eco-bench`` runs the testbench on the

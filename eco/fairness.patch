@@ -2,10 +2,10 @@ Fairness ECO: a lane refused in the previous cycle is accepted first
 
 --- a/rtl/sketch/accept_logic.sv
 +++ b/rtl/sketch/accept_logic.sv
-@@ -18,6 +18,11 @@
-   logic [LANES-1:0][LANES-1:0]       competes;
+@@ -19,6 +19,11 @@
    logic [LANES-1:0][QUEUES-1:0]      fits;
    logic [LANES-1:0]                  refused;
+   logic [LANES-1:0]                  decision;
 +  logic [LANES-1:0]                  requesting;
 +  logic [LANES-1:0]                  refused_last;
 +  logic [LANES:1]                    waiting_at_least;
@@ -14,11 +14,11 @@ Fairness ECO: a lane refused in the previous cycle is accepted first
  
    function automatic int unsigned count_ones(input logic [LANES-1:0] bits);
      int unsigned total;
-@@ -60,7 +65,27 @@
+@@ -61,7 +66,27 @@
      assign refused[lane] = |(request_bank[lane] & ~fits[lane]);
    end
  
--  assign accept = ~refused & {LANES{~hold}};
+-  assign decision = ~refused & {LANES{~hold}};
 +  // Count the lanes refused in the previous cycle
 +  for (genvar level = 1; level <= LANES; level++) begin : gen_waiting
 +    assign waiting_at_least[level] = (count_ones(refused_last) >= level);
@@ -39,11 +39,11 @@ Fairness ECO: a lane refused in the previous cycle is accepted first
 +    assign waiting_fits[lane] = refused_last[lane] & (&(~request_bank[lane] | room_for_waiting));
 +  end
 +
-+  assign accept = (~refused | waiting_fits) & {LANES{~hold}};
++  assign decision = (~refused | waiting_fits) & {LANES{~hold}};
  
-   // Room left after the accepted requests
-   // Every accepted request is counted as a new entry, because merges are
-@@ -100,4 +125,20 @@
+   // Buffer each lane's accept
+   // The fairness ECO changes the decision ahead of these buffers. Without
+@@ -112,4 +137,20 @@
      end
    end
  

@@ -69,3 +69,20 @@ merges, several contended queues at once, and any netlist. The longest run
 of refusals of any lane in the ``fairness`` workload is 4 cycles in both
 revisions. The ``fairness`` run is in neither CI nor the sign-off bench
 list.
+
+Accept buffers in the base
+--------------------------
+
+A first netlist edit on the placed sketch (``runs/fairness_eco_netlist.rst``)
+found that synthesis had folded the accept decision into the next state of
+the room flags of seven queues: 21 of the 96 room flag inputs read the room
+flags past the accept's last gate, so rewiring the accept would leave a lane
+that the new rule takes uncounted in those queues. The base accept logic now
+passes each lane's decision through a kit buffer behind a wrapper
+(``rtl/lib/keep_buffer.sv``), which synthesis keeps, and the room logic, the
+push stage and the ports read its output. A synthesis of the sketch with the
+buffers (the flow's synthesis in a scratch folder) gave 77,669 cells against
+77,644, and the edit script's structural check passed on it: every path from
+the room flags reaches a flop input through the accept. The change is not
+functional, so the frozen RTL's port traces must stay equal
+(``make compare-traces``).

@@ -15,6 +15,7 @@ import threading
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODEL = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+BUFFER_MODEL = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 DESIGN = "designs/skew_partitioner.json"
 SOURCE_PATHS = ["rtl", "tb", "macros", DESIGN]
 TRACE_PREFIX = "TRACE "
@@ -100,9 +101,10 @@ def build(name, folder, log_folder):
         if not matches:
             fail(f"{name}: no file matches {pattern}")
         sources += [path for path in matches if path not in sources]
-    if not os.path.isfile(CELL_MODEL):
-        fail(f"cell model {CELL_MODEL} is missing")
-    sources.append(CELL_MODEL)
+    for model in (CELL_MODEL, BUFFER_MODEL):
+        if not os.path.isfile(model):
+            fail(f"cell model {model} is missing")
+        sources.append(model)
 
     defines = design.get("defines", []) + bench.get("defines", [])
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),

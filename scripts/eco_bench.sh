@@ -10,10 +10,11 @@ expect=${5:-pass}
 design=designs/skew_partitioner.json
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+buffer_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 probe=tests/cases/fairness_probe.sv
 
 # Check the inputs
-for file in "$design" "$probe" "$cell_model" "$root/rtl/sketch/accept_logic.sv"; do
+for file in "$design" "$probe" "$cell_model" "$buffer_model" "$root/rtl/sketch/accept_logic.sv"; do
   if [ ! -f "$file" ]; then
     echo "eco_bench: FAIL $file is missing (run from the project's root)"
     exit 1
@@ -59,7 +60,7 @@ if ! MAKEFLAGS= timeout 2400 verilator --binary --timing --timescale 1ns/1ps \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module fairness_probe --Mdir "$out/obj" -o bench \
-    $sources "$cell_model" "$probe" > "$out/build.log" 2>&1; then
+    $sources "$cell_model" "$buffer_model" "$probe" > "$out/build.log" 2>&1; then
   grep "%Error" "$out/build.log" | head -20
   echo "eco_bench: FAIL build error or time-out, see $out/build.log"
   exit 1

@@ -4,9 +4,9 @@
 set -u
 out=${1:-build/hot_index_probe}
 mkdir -p "$out"
-sources="rtl/lib/skew_partitioner_pkg.sv rtl/lib/bit_synchronizer.sv rtl/lib/clock_gate.sv
+sources="rtl/lib/skew_partitioner_pkg.sv rtl/lib/bit_synchronizer.sv rtl/lib/clock_gate.sv rtl/lib/keep_buffer.sv
   rtl/lib/counter_bank_ram.sv rtl/lib/reset_synchronizer.sv $(ls rtl/sketch/*.sv rtl/lane/*.sv rtl/top/*.sv)
-  macros/fakeregfile_64x64.v tests/models/ICGx1_ASAP7_75t_R.v tests/cases/hot_index_probe_tb.sv"
+  macros/fakeregfile_64x64.v tests/models/ICGx1_ASAP7_75t_R.v tests/models/BUFx2_ASAP7_75t_R.v tests/cases/hot_index_probe_tb.sv"
 # Compile the top with the forcing bench
 echo "hot_index_probe: compiling"
 if ! iverilog -g2012 -s hot_index_probe_tb -o "$out/probe.vvp" $sources > "$out/compile.log" 2>&1; then

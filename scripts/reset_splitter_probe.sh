@@ -7,10 +7,11 @@ commit=${2:-}
 design=designs/skew_partitioner.json
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+buffer_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 probe=tests/cases/reset_splitter_probe.sv
 
 # Check the inputs
-for file in "$design" "$probe" "$cell_model"; do
+for file in "$design" "$probe" "$cell_model" "$buffer_model"; do
   if [ ! -f "$file" ]; then
     echo "reset_splitter_probe: FAIL $file is missing (run from the project's root)"
     exit 1
@@ -70,7 +71,7 @@ if ! MAKEFLAGS= timeout 2400 verilator --binary --timing --timescale 1ns/1ps \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module reset_splitter_probe --Mdir "$out/obj" -o probe \
-    $sources "$cell_model" "$probe" > "$out/build.log" 2>&1; then
+    $sources "$cell_model" "$buffer_model" "$probe" > "$out/build.log" 2>&1; then
   grep "%Error" "$out/build.log" | head -20
   echo "reset_splitter_probe: FAIL build error or time-out, see $out/build.log"
   exit 1

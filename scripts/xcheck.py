@@ -30,7 +30,7 @@ for pattern in design["files"]:
         fail(f"no file matches {pattern}")
     sources += matches
 sources += [os.path.join(arguments.root, name) for name in
-            ("macros/fakeregfile_64x64.v", "tests/models/ICGx1_ASAP7_75t_R.v", "tests/xcheck_tb.sv")]
+            ("macros/fakeregfile_64x64.v", "tests/models/ICGx1_ASAP7_75t_R.v", "tests/models/BUFx2_ASAP7_75t_R.v", "tests/xcheck_tb.sv")]
 print(f"xcheck: compiling {len(sources)} files with Icarus Verilog")
 
 # Compile

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = sketch_partition
 # Sources
 # The library modules that the partition instantiates, so that a change to
 # another one (the top's reset synchronizer) never rebuilds it
-export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv \
+export VERILOG_FILES = rtl/lib/skew_partitioner_pkg.sv rtl/lib/clock_gate.sv rtl/lib/counter_bank_ram.sv rtl/lib/keep_buffer.sv \
                        $(sort $(wildcard rtl/sketch/*.sv))
 export SDC_FILE = constraints/sketch_partition/flow.sdc
 

@@ -18,6 +18,7 @@ module accept_logic
   logic [LANES-1:0][LANES-1:0]       competes;
   logic [LANES-1:0][QUEUES-1:0]      fits;
   logic [LANES-1:0]                  refused;
+  logic [LANES-1:0]                  decision;
 
   function automatic int unsigned count_ones(input logic [LANES-1:0] bits);
     int unsigned total;
@@ -60,7 +61,18 @@ module accept_logic
     assign refused[lane] = |(request_bank[lane] & ~fits[lane]);
   end
 
-  assign accept = ~refused & {LANES{~hold}};
+  assign decision = ~refused & {LANES{~hold}};
+
+  // Buffer each lane's accept
+  // The fairness ECO changes the decision ahead of these buffers. Without
+  // them, synthesis folds the decision into the room flags' next state, and
+  // the ECO would have to rebuild that logic too.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_accept
+    keep_buffer u_buffer (
+      .data_in  (decision[lane]),
+      .data_out (accept[lane])
+    );
+  end
 
   // Room left after the accepted requests
   // Every accepted request is counted as a new entry, because merges are
