@@ -15,34 +15,44 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**, and the RTL has changed since the last
-layout. Four faults were repaired in commits a34b984 to fe0b34c: misses of
-a key held in the hot-set table, or being entered, were lost or took the
-replacement grant from a new key; a least entry refreshed every cycle or
-two could never be replaced; the core reset was asserted asynchronously
-into synchronous-reset logic, so a splitter write could reach three lanes
-and end OKAY; and `fabric_rst_n` had a 750 ps input delay instead of the
-AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`). Only the top's
-RTL and constraints changed. The top has been synthesized and placed with
-the repairs, but not yet routed or signed off, so every figure of the top
-below, and the flat figures, come from the layout of commit 7b252db, before
-the repairs. On a new machine with an empty build folder, `make` rebuilt the lane
-to GDS (its own run below) and the sketch through its global route; the
-sketch's detailed route was still running when this status was written, and
-its clock ECO route and hold ECO have changed (commits cbb632b and e6acff7),
-so the sketch's figures below come from its earlier build. On 2026-12-26 `signoff` ran whole on the
-sketch and on the top of commit 7b252db (`--record`), and the project's own
-checks ran on that build; the figures below come from those runs unless a
-row names another.
+The design is **not signed off**, and the top and the sketch have changed
+since their last layout. Four faults were repaired in commits a34b984 to
+fe0b34c: misses of a key held in the hot-set table, or being entered, were
+lost or took the replacement grant from a new key; a least entry refreshed
+every cycle or two could never be replaced; the core reset was asserted
+asynchronously into synchronous-reset logic, so a splitter write could reach
+three lanes and end OKAY; and `fabric_rst_n` had a 750 ps input delay
+instead of the AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`).
+Those repairs changed only the top, which has been synthesized and placed
+with them but not yet routed or signed off.
+
+The sketch changed after that in two ways, and is being rebuilt from
+synthesis. Its clock leaves behind the clock gates came up to 75 ps before
+the median register, which the hold repair met with 12,748 buffers; a hook
+now delays the early leaves, which took the register arrivals from 385.7 to
+494.4 ps down to 448.2 to 497.6 ps at SS and the repair to 4,722 hold
+buffers at the clock tree stage (commit 6ea200d,
+`runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
+kept buffer, so that the fairness ECO can change the decision ahead of it
+(commit a0b574f, `runs/fairness_eco_rtl.rst`).
+
+Every figure of the sketch and the top below, and the flat figures, come
+from the layout of commit 7b252db, before these changes; on 2026-12-26
+`signoff` ran whole on that sketch and top (`--record`), and the project's
+own checks ran on that build, unless a row names another run. The work
+machine was then replaced, with an empty build folder. On the new machine,
+at commit 40f037e, `make` rebuilt the lane to GDS and signed it off
+again (below); the sketch's rebuild from synthesis at commit a0b574f was
+running when this status was written, and a full rebuild of all three levels
+with the top does not fit in one working session here.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 27 checks (signoff 1.6d,
   `signoff run signoff/lane_partition.toml -j 4` of 2026-12-26 on the make
-  build from an empty build folder at commit 48f0771, whose lane inputs are
-  unchanged since; `build/signoff_all/lane_early_run`), setup +6.55 ps, hold
-  +7.68 ps, cell area 2,859.4 um2, the same figures as the `make signoff` run
-  of 2026-12-25 at commit ee7d087. Detailed route: 0 violations in 4 h 09
-  min on four threads (1 h 28 min before), beside the sketch's and the top's
-  runs.
+  build from an empty build folder at commit 40f037e; lane inputs are
+  unchanged since commit 48f0771), setup +6.55 ps, hold +7.68 ps, cell area
+  2,859.4 um2, the same figures as its runs of 2026-12-25 and of 2026-12-26
+  at commit 48f0771. Detailed route: 0 violations in 1 h 37 min on four
+  threads (4 h 09 min before, beside two other layout runs).
 - **Sketch partition: timing and clocks closed, FAIL on routing, DRC and
   IR.** SIGNOFF FAIL, 24 checks pass: setup +3.8 ps at SS, hold +3.1 ps at
   FF and +11.2 ps at TT in both modes, clock slew 56.4 ps (limit 60 ps), port
@@ -114,7 +124,10 @@ checkout may lack the tag). It was frozen before at commit 2c0c2c2 (tag
 `rtl-freeze`), and functional repairs move the freeze. A later RTL change
 needs a reason from a report, a review or a failing test, and must keep the
 sustained workload's port traces equal to the frozen RTL's cycle for cycle
-(`make compare-traces`). One such change was made after fe0b34c: the
+(`make compare-traces`). Two such changes were made after fe0b34c. Each
+lane's accept in the sketch passes through a kept buffer, for the fairness
+ECO (commit a0b574f; `make compare-traces` passes on it, 24,381 cycles of
+uniform and Zipf keys each). The
 register bank's `clear_start` leaves out the core reset term, which its two
 users already take, so that the reset synchronizer's output no longer runs
 through the command decode into the table's flush (commit 7d43ffa, -340 ps
@@ -146,7 +159,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Sustained workload | at least 3.6 tuples per cycle, uniform and Zipf-1.0 | 3.808 and 3.749 | `signoff run --only lock,design,bench` at commit 7d43ffa | met on RTL |
 | Latency port to port | at most 14 cycles | 7 | `signoff run --only lock,design,bench` at commit 7d43ffa | met on RTL |
 | Hot-set entries | 16 to 48 | 16 | `rtl/lib/skew_partitioner_pkg.sv` | met |
-| Size | about 115,000 cells | 154,787 from synthesis (sketch 77,644, lanes 12,542 each, top 26,975) | synthesis reports (top at commit 7d43ffa, the four CAM searches of the table adding most of its 4,277 cells over commit 6b60d71) | over the estimate, not padded or cut |
+| Size | about 115,000 cells | 154,812 from synthesis (sketch 77,669, lanes 12,542 each, top 26,975) | synthesis reports (top at commit 7d43ffa, the four CAM searches of the table adding most of its 4,277 cells over commit 6b60d71; sketch at commit a0b574f) | over the estimate, not padded or cut |
 | SLVT share | at most 35% of cells | lane 8.6%, sketch 13.4%, top 6.5% | `scripts/check_layout.tcl` on the builds of commit 7b252db (lane: 2026-12-25) | met on every level |
 | Utilization | lane 56%, sketch 52% | routed lane 65.9% of 4,367 um2 (band 55% to 62%); routed sketch 59.1% of 32,473 um2 (band 51% to 58%) | `scripts/check_layout.tcl`, lane 2026-12-24, sketch 2026-12-26 | open on both |
 | Channels between partitions | at most 12 um | 10.776 um to 10.800 um | `scripts/check_layout.tcl` on the top of commit 7b252db | met |
@@ -162,7 +175,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
 | Gate simulation, equivalence, DRC, LVS, power | pass | gate simulation, equivalence, LVS and power pass on every level (LVS traces metal to the pins; the kit has no LVS deck); DRC passes on the lane and fails on the sketch and at the top (the sketch's clock ECO) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | open (DRC) |
-| Fairness ECO | second revision | not started | | open |
+| Fairness ECO | second revision | RTL patch (`eco/fairness.patch`), model and bench run done: the `fairness` run fails on the frozen RTL (22 of 3,102 cycles differ) and passes on the patched copy, with 3.827 and 3.774 tuples per cycle; the routed-database ECO, its sign-off configuration and its layout are not done | `make eco-bench`, `make eco-bench-base`, `runs/fairness_eco_rtl.rst` | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
 min for the sketch on eight (33 GB), with each partition's own global route
