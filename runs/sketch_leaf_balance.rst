@@ -58,7 +58,24 @@ Scan-input hold buffers            14                  518
 Leaf delay buffers                 0                   980
 =================================  ==================  ==================
 
+The flow's own build at commit a0b574f (accept buffers, and scan enable out of
+the flow's functional setup checks) placed the sketch again, and its tree
+stage gave::
+
+  Clock leaves: 1276, registers 380.0 to 450.1 ps, median 418.9 ps
+  Clock leaf balance round 0: 341 leaves, 379 stages, 23.4 ps a stage
+  Clock leaf balance round 1: 104 leaves, 104 stages, 18.6 ps a stage
+  Clock leaves delayed: 341, 483 delay buffers, 0 still over 10 ps early
+  [INFO RSZ-0032] Inserted 780 hold buffers.
+  Scan-input hold buffers: 106
+
+Read from its ``cts.odb`` as above: registers 403.1 to 450.1 ps (1% to 99%:
+407.9 to 440.5 ps, median 422.6 ps), macro clock pins 437.6 to 467.9 ps.
+The hold repair ended with its worst endpoint 3.8 ps short at a scan input
+(``gen_row[0].gen_bank[1].u_bank.forward_data[58]``), and the scan-input
+step then added 106 buffers at the scan inputs still short.
+
 Both repairs end with RSZ-0064 (not every hold check within the 10 ps
 margin); the scan-input step then takes the pins left short. The flow's
-sketch build restarts from the clock tree with the hook. Not yet measured:
+sketch build restarted from the clock tree with the hook. Not yet measured:
 the routed result, flat timing and the core skew across the hierarchy.
