@@ -83,7 +83,8 @@ build/$(1)/synth.hash: $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)
 build/$(1)/floorplan.hash: build/$(1)/synth.hash $(COMMON) flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
 
-build/$(1)/place.hash: build/$(1)/floorplan.hash $(COMMON) flow/$(1)/config.mk $(PLACE_SCRIPTS) FORCE
+build/$(1)/place.hash: build/$(1)/floorplan.hash $(COMMON) flow/$(1)/config.mk $(PLACE_SCRIPTS) \
+		$(wildcard flow/$(1)/pre_global_place.tcl flow/$(1)/post_global_place.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/synth.odb: build/$(1)/synth.hash

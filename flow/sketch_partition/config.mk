@@ -26,6 +26,9 @@ export UTILIZATION_TARGET = 52
 export DIE_WIDTH_UM = $(SKETCH_WIDTH)
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place_sketch.tcl
 export POST_MACRO_PLACE_TCL = flow/scripts/check_macros.tcl
+# The accept buffers stay through the global placer's buffer removal
+export PRE_GLOBAL_PLACE_TCL = flow/sketch_partition/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sketch_partition/post_global_place.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
