@@ -34,7 +34,8 @@ now delays the early leaves, which took the register arrivals from 385.7 to
 buffers at the clock tree stage (commit 6ea200d,
 `runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
 kept buffer, so that the fairness ECO can change the decision ahead of it
-(commit a0b574f, `runs/fairness_eco_rtl.rst`).
+(commit a0b574f, `runs/fairness_eco_rtl.rst`), and the flow keeps those
+buffers through the global placer's buffer removal (commit 4a18f0d).
 
 Every figure of the sketch and the top below, and the flat figures, come
 from the layout of commit 7b252db, before these changes; on 2026-12-26
@@ -42,7 +43,7 @@ from the layout of commit 7b252db, before these changes; on 2026-12-26
 own checks ran on that build, unless a row names another run. The work
 machine was then replaced, with an empty build folder. On the new machine,
 at commit 40f037e, `make` rebuilt the lane to GDS and signed it off
-again (below); the sketch's rebuild from synthesis at commit a0b574f was
+again (below); the sketch's rebuild from synthesis at commit 4a18f0d was
 running when this status was written, and a full rebuild of all three levels
 with the top does not fit in one working session here.
 
@@ -268,6 +269,8 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (hours from an empty build folder; `SIGNOFF_JOBS` sets the cores of each run, `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`) |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 model/partitioner_model.py --check` | the reference model's self test |
+| `make eco-rtl`, `make eco-bench`, `make eco-bench-base` | the fairness ECO's RTL (the frozen RTL with `eco/fairness.patch`, in `build/eco/rtl`), the bench on it with the `fairness` run, and the `fairness` run on the frozen RTL, which must fail |
+| `eco/fairness_netlist.tcl`, `scripts/eco_accept_check.py` | the fairness ECO's netlist edit on a copy of a sketch database, and a SAT check of the edited accept cone against the patched RTL (commands in `runs/fairness_eco_netlist.rst`; not yet a flow stage) |
 
 `build/` is best made a link to a folder outside the checkout. Every stage
 reruns when the content of its inputs changes.
