@@ -81,8 +81,23 @@ ahead of ``remove_buffers`` kept them (``Removed 5682 buffers``). The sketch's
 flow now does that in a hook before global placement
 (``flow/sketch_partition/pre_global_place.tcl``) and releases them after it
 (``post_global_place.tcl``), so that the repairs can size them; both hooks
-stop the flow unless they find all four. The sketch's build with the hooks had
-not reached placement when this record was written.
+stop the flow unless they find all four. The sketch's build at commit 4a18f0d
+logged ``Accept buffers kept: 4``, ``Removed 5682 buffers`` and
+``Accept buffers released for sizing: 4``.
+
+On a copy of that build's ``place.odb`` the script ran through (commands as
+above, in ``build/eco/netlist3``)::
+
+  Fairness ECO: every path from the room flags to a register or port passes the accept buffers
+  Fairness ECO: created 195 cells (4 flops)
+  Fairness ECO: new flops in the chain between u_accept_logic.room_at_least\[36\]$_SDFF_PN0_ and u_accept_logic.room_at_least\[37\]$_SDFF_PN0_/SI
+  Fairness ECO: cells added 195, removed 0, moved 0; largest legalizer move of a new cell 1.54 um
+  Fairness ECO: every load of the room flags reads them through the new accept
+
+``check_placement -verbose`` on the edited copy, in a session of its own,
+reported nothing. The logic check below passed on its netlist and failed on
+the unedited placement's netlist. The clock leaf is still ``core_clk``
+itself, since a placed database has no tree.
 
 The script was also run on a copy of ``3_2_place_iop.odb``, which still has
 the buffers but whose cells are not yet legalized. The structural check
@@ -143,8 +158,6 @@ path to it passes the new accept.
 Not done or not checked
 -----------------------
 
-- The ECO has not been applied to a legal placement, because the placed
-  database of this run had no kit buffers.
 - Routing after the ECO, the routed database and the ECO's own sign-off
   configuration have not been made.
 - The timing of the accept path after the edit was not measured.
