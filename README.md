@@ -176,7 +176,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
 | Gate simulation, equivalence, DRC, LVS, power | pass | gate simulation, equivalence, LVS and power pass on every level (LVS traces metal to the pins; the kit has no LVS deck); DRC passes on the lane and fails on the sketch and at the top (the sketch's clock ECO) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | open (DRC) |
-| Fairness ECO | second revision | RTL patch (`eco/fairness.patch`), model and bench run done: the `fairness` run fails on the frozen RTL (22 of 3,102 cycles differ) and passes on the patched copy, with 3.827 and 3.774 tuples per cycle; the routed-database ECO, its sign-off configuration and its layout are not done | `make eco-bench`, `make eco-bench-base`, `runs/fairness_eco_rtl.rst` | open |
+| Fairness ECO | second revision | RTL patch (`eco/fairness.patch`), model and bench run done: the `fairness` run fails on the frozen RTL (22 of 3,102 cycles differ) and passes on the patched copy, with 3.827 and 3.774 tuples per cycle; the netlist edit adds 195 cells (4 flops) and moves none on the placed sketch of commit 4a18f0d, and its accept cone proves equal to the patched RTL; the edit on the routed database, its routing, its sign-off configuration and sign-off are not done | `make eco-bench`, `make eco-bench-base`, `runs/fairness_eco_rtl.rst`, `runs/fairness_eco_netlist.rst` | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
 min for the sketch on eight (33 GB), with each partition's own global route
