@@ -75,6 +75,27 @@ The hold repair ended with its worst endpoint 3.8 ps short at a scan input
 (``gen_row[0].gen_bank[1].u_bank.forward_data[58]``), and the scan-input
 step then added 106 buffers at the scan inputs still short.
 
+The build at commit 4a18f0d, whose placement keeps the accept buffers, gave
+a different tree and a different repair::
+
+  Clock leaves: 1277, registers 372.5 to 474.2 ps, median 439.9 ps
+  Clock leaves delayed: 300, 544 delay buffers, 0 still over 10 ps early
+  [INFO RSZ-0046] Found 7664 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 12086 hold buffers.
+  Scan-input hold buffers: 230
+
+Its registers arrive at 425.6 to 474.2 ps (1% to 99%: 430.1 to 466.2 ps,
+median 442.9 ps), macro clock pins at 463.0 to 502.4 ps. The hold buffer
+count did not follow the spread: the repair's worst endpoint stayed at
+-29.4 ps (macro address inputs first, then scan inputs) from about
+iteration 500 to 7,500 while the total crept from -37,941 to -9,368 ps, and
+its last 1,243 buffers (from iteration 8,820 on) left both the worst
+endpoint (-6.9 ps) and the total (-31.2 ps) where they were. The three runs
+(4,722, 780 and 12,086 buffers) all started from about 7,700 failing
+endpoints, so the count is set by how the repair proceeds more than by the
+tree, and the leaf balance is not by itself a cure for the hold buffer
+count.
+
 Both repairs end with RSZ-0064 (not every hold check within the 10 ps
 margin); the scan-input step then takes the pins left short. The flow's
 sketch build restarted from the clock tree with the hook. Not yet measured:

@@ -29,10 +29,11 @@ with them but not yet routed or signed off.
 The sketch changed after that in two ways, and is being rebuilt from
 synthesis. Its clock leaves behind the clock gates came up to 75 ps before
 the median register, which the hold repair met with 12,748 buffers; a hook
-now delays the early leaves, which took the register arrivals from 385.7 to
-494.4 ps down to 448.2 to 497.6 ps at SS and the repair to 4,722 hold
-buffers at the clock tree stage (commit 6ea200d,
-`runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
+now delays the early leaves (commit 6ea200d). At the clock tree stage the
+register arrivals at SS went from 385.7 to 494.4 ps to 448.2 to 497.6 ps in
+a trial, and spread over 47 to 49 ps in the flow's two builds since; the
+hold repair's buffer count varied from 780 to 12,086 between those runs,
+and was not cured by the balance (`runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
 kept buffer, so that the fairness ECO can change the decision ahead of it
 (commit a0b574f, `runs/fairness_eco_rtl.rst`), and the flow keeps those
 buffers through the global placer's buffer removal (commit 4a18f0d).
