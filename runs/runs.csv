@@ -73,3 +73,4 @@ skew_partitioner_placement_fe0b34c_hook_east,skew_partitioner,detailed placement
 skew_partitioner_placement_fe0b34c_hook_middle,skew_partitioner,detailed placement (synchronizer in the north channel; reset through the command decode),-340.25,-6266.15,not run,not run,not run,not read
 skew_partitioner_placement_7d43ffa,skew_partitioner,detailed placement (clear_start without the reset term),42.2,0.0,not run,not run,not run,not read
 skew_partitioner_placement_a0b574f,skew_partitioner,detailed placement (sketch abstract with the accept buffers),37.7,0.0,not run,not run,not run,not read
+skew_partitioner_placement_4a18f0d,skew_partitioner,detailed placement (sketch abstract with the accept buffers kept through placement),65.0,0.0,not run,not run,not run,not read
