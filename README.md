@@ -24,9 +24,10 @@ asynchronously into synchronous-reset logic, so a splitter write could reach
 three lanes and end OKAY; and `fabric_rst_n` had a 750 ps input delay
 instead of the AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`).
 Those repairs changed only the top, which has been synthesized and placed
-with them but not yet routed or signed off.
+with them (worst setup +65.0 ps with ideal clocks on the sketch abstract of
+commit 4a18f0d) but not yet routed or signed off.
 
-The sketch changed after that in two ways, and is being rebuilt from
+The sketch changed after that in three ways, and is being rebuilt from
 synthesis. Its clock leaves behind the clock gates came up to 75 ps before
 the median register, which the hold repair met with 12,748 buffers; a hook
 now delays the early leaves (commit 6ea200d). At the clock tree stage the
@@ -36,7 +37,9 @@ hold repair's buffer count varied from 780 to 12,086 between those runs,
 and was not cured by the balance (`runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
 kept buffer, so that the fairness ECO can change the decision ahead of it
 (commit a0b574f, `runs/fairness_eco_rtl.rst`), and the flow keeps those
-buffers through the global placer's buffer removal (commit 4a18f0d).
+buffers through the global placer's buffer removal (commit 4a18f0d). Its
+flow constraints no longer time `scan_en` for setup at the functional
+period, which sign-off never does (commit a0b574f).
 
 Every figure of the sketch and the top below, and the flat figures, come
 from the layout of commit 7b252db, before these changes; on 2026-12-26
