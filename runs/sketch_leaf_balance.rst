@@ -96,6 +96,12 @@ endpoints, so the count is set by how the repair proceeds more than by the
 tree, and the leaf balance is not by itself a cure for the hold buffer
 count.
 
+That build's global route (``5_1_grt.log``, 25 min 13 s, against 1 h 31 min
+for the build of commit 7b252db) ended with no overflow, worst setup
++20.06 ps and hold +10.00 ps in the flow's constraints, and a design area of
+18,537 um2 (57% utilization); its detailed route was running when this
+record was written.
+
 Both repairs end with RSZ-0064 (not every hold check within the 10 ps
 margin); the scan-input step then takes the pins left short. The flow's
 sketch build restarted from the clock tree with the hook. Not yet measured:

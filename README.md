@@ -47,8 +47,11 @@ from the layout of commit 7b252db, before these changes; on 2026-12-26
 own checks ran on that build, unless a row names another run. The work
 machine was then replaced, with an empty build folder. On the new machine,
 at commit 40f037e, `make` rebuilt the lane to GDS and signed it off
-again (below); the sketch's rebuild from synthesis at commit 4a18f0d was
-running when this status was written, and a full rebuild of all three levels
+again (below). The sketch's rebuild from synthesis at commit 4a18f0d went
+through its global route in 25 minutes (1 h 31 min before) with no overflow,
+setup +20.06 ps and hold +10.00 ps in the flow's constraints and 57%
+utilization, and its detailed route was running when this status was
+written, and a full rebuild of all three levels
 with the top does not fit in one working session here.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 27 checks (signoff 1.6d,
