@@ -411,3 +411,75 @@ eco-bench: eco-rtl
 # The fairness run on the frozen RTL, which must fail against the ECO's rule
 eco-bench-base:
 	scripts/eco_bench.sh . eco fairness $(ECO_OUT)/bench_base fail
+
+# The ECO revision of the sketch
+# The patched RTL is synthesized as the equivalence reference. The netlist
+# edit and its scratch route run on a copy of the routed base sketch, whose
+# GDS and views follow in build/sketch_partition_eco. The base's databases
+# are never written.
+ECO_LEVEL_OUT := build/sketch_partition_eco
+ECO_BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/sketch_partition/backend.mk WORK_HOME=$(ECO_LEVEL_OUT)/backend \
+	NUM_CORES=$(NUM_CORES_sketch_partition) 'DONT_USE_CELLS=$(DONT_USE)'
+ECO_BACKEND_RESULTS := $(ECO_LEVEL_OUT)/backend/results/asap7/sketch_partition/base
+ECO_EDIT_SCRIPTS := $(ECO_PATCH) eco/fairness_delta.sv eco/fairness_delta.tcl eco/fairness_netlist.tcl \
+	eco/fairness_route.tcl flow/backend/scratch_route.tcl flow/sketch_partition/eco_route_scratch.tcl
+
+$(ECO_LEVEL_OUT)/synth.hash: $(ECO_PATCH) $(COMMON) flow/sketch_partition/config.mk \
+		$(wildcard constraints/sketch_partition/*.sdc) $(SYNTH_SCRIPTS) $(SYNTH_INPUTS_sketch_partition) FORCE
+	$(hash_inputs)
+
+$(ECO_LEVEL_OUT)/synth.v: $(ECO_LEVEL_OUT)/synth.hash
+	$(MAKE) --no-print-directory eco-rtl
+	rm -rf $(ECO_LEVEL_OUT)/orfs
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sketch_partition/config.mk \
+		WORK_HOME=$(ECO_LEVEL_OUT)/orfs NUM_CORES=$(NUM_CORES_sketch_partition) 'DONT_USE_CELLS=$(DONT_USE)' \
+		'VERILOG_FILES=$(addprefix $(ECO_OUT)/,$(SYNTH_INPUTS_sketch_partition))' do-yosys-canonicalize do-yosys
+	cp $(ECO_LEVEL_OUT)/orfs/results/asap7/sketch_partition/base/1_2_yosys.v $@
+
+$(ECO_LEVEL_OUT)/route.hash: build/sketch_partition/final.hash $(ECO_EDIT_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(ECO_LEVEL_OUT)/route.odb: $(ECO_LEVEL_OUT)/route.hash build/sketch_partition/final.odb
+	mkdir -p $(ECO_BACKEND_RESULTS)
+	ECO_OUT=$(ECO_LEVEL_OUT) yosys -q -c eco/fairness_delta.tcl > $(ECO_LEVEL_OUT)/fairness_delta.log 2>&1 \
+		|| { tail -20 $(ECO_LEVEL_OUT)/fairness_delta.log; exit 1; }
+	cp build/sketch_partition/final.odb $(ECO_BACKEND_RESULTS)/5_route.odb
+	cp build/sketch_partition/final.sdc $(ECO_BACKEND_RESULTS)/5_route.sdc
+	rm -f $(ECO_BACKEND_RESULTS)/5_fairness.odb $(ECO_BACKEND_RESULTS)/5_fairness.sdc
+	ECO_DELTA_NETLIST=$(CURDIR)/$(ECO_LEVEL_OUT)/fairness_delta.v \
+		$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/eco/fairness_route.tcl RUN_LOG_NAME_STEM=5_8_fairness_eco
+	cp $(ECO_BACKEND_RESULTS)/5_fairness.odb $@
+	cp $(ECO_BACKEND_RESULTS)/5_fairness.sdc $(ECO_LEVEL_OUT)/route.sdc
+
+$(ECO_LEVEL_OUT)/final.hash: $(ECO_LEVEL_OUT)/route.hash $(FINAL_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(ECO_LEVEL_OUT)/final.odb: $(ECO_LEVEL_OUT)/final.hash $(ECO_LEVEL_OUT)/route.odb
+	cp $(ECO_LEVEL_OUT)/route.odb $(ECO_BACKEND_RESULTS)/5_route.odb
+	cp $(ECO_LEVEL_OUT)/route.sdc $(ECO_BACKEND_RESULTS)/5_route.sdc
+	$(ECO_BACKEND) do-finish do-gds
+	for file in gds v spef sdc; do \
+		cp $(ECO_BACKEND_RESULTS)/6_final.$$file $(ECO_LEVEL_OUT)/final.$$file || exit 1; \
+	done
+	cp $(ECO_BACKEND_RESULTS)/6_final.odb $@
+
+$(ECO_LEVEL_OUT)/views.hash: $(ECO_LEVEL_OUT)/final.hash flow/scripts/write_abstract.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_LEVEL_OUT)/views/sketch_partition.lef: $(ECO_LEVEL_OUT)/views.hash $(ECO_LEVEL_OUT)/final.odb
+	mkdir -p $(ECO_LEVEL_OUT)/views
+	for corner in slow fast typical; do \
+		ABSTRACT_LEVEL=sketch_partition ABSTRACT_CORNER=$$corner ABSTRACT_DATABASE=$(ECO_LEVEL_OUT)/final.odb \
+		ABSTRACT_DIR=$(ECO_LEVEL_OUT)/views ABSTRACT_SPEF=$(ECO_LEVEL_OUT)/final.spef \
+		ABSTRACT_LIBS="$(ABSTRACT_LIBS_sketch_partition)" FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(NUM_CORES_sketch_partition) flow/scripts/write_abstract.tcl \
+		> $(ECO_LEVEL_OUT)/views/abstract_$$corner.log 2>&1 \
+		|| { tail -20 $(ECO_LEVEL_OUT)/views/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco-synth eco-route eco-final eco-views
+eco-synth: $(ECO_LEVEL_OUT)/synth.v
+eco-route: $(ECO_LEVEL_OUT)/route.odb
+eco-final: $(ECO_LEVEL_OUT)/final.odb
+eco-views: $(ECO_LEVEL_OUT)/views/sketch_partition.lef

@@ -1,9 +1,14 @@
 # Fairness ECO on the sketch database
 
-read_db $::env(ECO_INPUT_ODB)
+# Read the database unless a flow stage has loaded it
+if {[info exists ::env(ECO_INPUT_ODB)]} {
+  read_db $::env(ECO_INPUT_ODB)
+  puts "Fairness ECO: read $::env(ECO_INPUT_ODB)"
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
-puts "Fairness ECO: read $::env(ECO_INPUT_ODB), [llength [$block getInsts]] instances"
+set dbu [$block getDbUnitsPerMicron]
+puts "Fairness ECO: [llength [$block getInsts]] instances"
 
 # Find an instance or stop
 proc find_instance {name} {
@@ -344,26 +349,56 @@ if {$successor ne ""} {
 puts "Fairness ECO: new flops in the chain between [$chain_flop getName] and $successor_name"
 global_connect
 
+# Free the sites around the new cells
+# A routed database is filled. Only the fillers within 3 um across and 1 um
+# up or down of a new cell's target go, and the gaps are filled again after
+# legalization.
+set reach_x [expr {3 * $dbu}]
+set reach_y [expr {1 * $dbu}]
+set targets [dict create]
+foreach instance $new_cells {
+  lassign [dict get $locations [$instance getName]] x y
+  dict lappend targets [expr {$x / $reach_x}],[expr {$y / $reach_y}] [list $x $y]
+}
+set fillers_removed 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  lassign [$instance getLocation] x y
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$x / $reach_x + $dx}],[expr {$y / $reach_y + $dy}]
+      if {[dict exists $targets $key]} {
+        foreach target [dict get $targets $key] {
+          lassign $target tx ty
+          if {abs($x - $tx) <= $reach_x && abs($y - $ty) <= $reach_y} {
+            set near 1
+          }
+        }
+      }
+    }
+  }
+  if {$near} {
+    odb::dbInst_destroy $instance
+    incr fillers_removed
+  }
+}
+puts "Fairness ECO: removed $fillers_removed fillers around the new cells"
+
 # Legalize the new cells alone
 # A site of padding on each side keeps their pins off the pins of the
 # locked cells beside them, as in the clock ECO (DRT-1231).
-set fillers 0
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getType] eq "CORE_SPACER"} {
-    incr fillers
-  }
-}
-if {$fillers} {
-  remove_fillers
-  puts "Fairness ECO: removed $fillers fillers for the legalizer"
-}
 set locked {}
 set before [dict create]
 foreach instance [$block getInsts] {
   if {[lsearch -exact $new_cells $instance] >= 0} {
     continue
   }
-  dict set before [$instance getName] [$instance getLocation]
+  if {[[$instance getMaster] getType] ne "CORE_SPACER"} {
+    dict set before [$instance getName] [$instance getLocation]
+  }
   if {[$instance getPlacementStatus] eq "PLACED"} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
@@ -378,8 +413,9 @@ detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
-if {$fillers} {
+if {$fillers_removed} {
   filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 check_placement
 
@@ -401,7 +437,7 @@ foreach instance $new_cells {
   set displacement [expr {max($displacement, abs($legal_x - $x) + abs($legal_y - $y))}]
 }
 puts [format "Fairness ECO: cells added %d, removed %d, moved %d; largest legalizer move of a new cell %.2f um" \
-  [llength $new_cells] $removed $moved [expr {$displacement / double([$block getDbUnitsPerMicron])}]]
+  [llength $new_cells] $removed $moved [expr {$displacement / double($dbu)}]]
 
 # Check that every load of the room flags sees the new accept
 set accept_nets [lmap lane {0 1 2 3} {dict get $port_nets "accept\[$lane\]"}]
@@ -416,8 +452,10 @@ if {[llength $stray]} {
 }
 puts "Fairness ECO: every load of the room flags reads them through the new accept"
 
-write_db $::env(ECO_OUTPUT_ODB)
-puts "Fairness ECO: wrote $::env(ECO_OUTPUT_ODB)"
+if {[info exists ::env(ECO_OUTPUT_ODB)]} {
+  write_db $::env(ECO_OUTPUT_ODB)
+  puts "Fairness ECO: wrote $::env(ECO_OUTPUT_ODB)"
+}
 if {[info exists ::env(ECO_OUTPUT_VERILOG)]} {
   write_verilog $::env(ECO_OUTPUT_VERILOG)
   puts "Fairness ECO: wrote $::env(ECO_OUTPUT_VERILOG)"
