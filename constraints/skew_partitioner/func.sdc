@@ -63,8 +63,11 @@ set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 # The bound keeps each of these paths within one core cycle. An input delay
 # of 0 gives the paths a start, and the bound then times them in place of the
 # clock. The synchronizer's output is a register path to every core flop and
-# is timed as such.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
+# is timed as such. The input delay is set on the clock itself: with the mean
+# arrival's reference pin, the pin's clock latency would be added to every
+# path from the reset, which -ignore_clock_latency does not take off
+# (core_rst_n to in3_ready at -269.6 ps on a trial tree, 286 ps of logic).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -53,8 +53,9 @@ set_output_delay {*}$fabric -max 3000 [get_ports {ahb_hreadyout ahb_hresp ahb_hr
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[18]}]
 
 # Core reset, asserted asynchronously; in test mode it drives reset directly
-# As in func, an input delay of 0 gives the bounded paths a start.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
+# As in func, an input delay of 0 on the clock itself gives the bounded
+# paths a start.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 3000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # In test mode the reset also reaches the tuple ready outputs through logic

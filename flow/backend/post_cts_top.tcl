@@ -447,6 +447,98 @@ for {set round 0} {$round < 3} {incr round} {
 puts [format "Port register groups: %d, %d delay buffers, mean %.1f ps" \
   [llength $port_groups] $port_buffers [groups_mean $port_groups]]
 
+# Delay the other clock gates whose registers arrive early
+# The tree builder clocks a gate early by the depth of the tree behind it and
+# balances that tree only coarsely. On a trial tree of the repaired table the
+# key gates took the clock at 200 ps and their key registers arrived 73 ps
+# before the mean of the top's registers, while the gates' enables end the
+# table's replacement decision (gating check -97.7 ps at SS, placement
+# parasitics). A gate whose registers arrive more than CLOCK_GATE_EARLY_PS
+# before that mean gets delay buffers ahead of its clock pin, so that the
+# gate and its whole branch move later together and its enable gains the
+# same time. CLOCK_GATE_SKEW pairs gate patterns with a delay in ps by which
+# their registers capture after that mean on purpose. The port stages' gates
+# are lined up above.
+proc gated_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master [$instance getMaster]
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins [$instance getName]/CLK]
+        }
+      } elseif {[string match {BUF*} [$master getName]]} {
+        lappend nets [[$instance findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+set gate_skews [expr {[info exists ::env(CLOCK_GATE_SKEW)] ? $::env(CLOCK_GATE_SKEW) : ""}]
+set core_registers [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  dict set core_registers [get_full_name $pin] 1
+}
+set top_mean [top_register_mean]
+set gate_early $::env(CLOCK_GATE_EARLY_PS)
+set gate_buffers 0
+set gates_delayed 0
+foreach gate [$block getInsts] {
+  set name [$gate getName]
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match {u_input_stage*} $name]
+      || [string match {u_output_stage*} $name]} {
+    continue
+  }
+  set registers [gated_register_pins $gate]
+  if {![llength $registers]} {
+    continue
+  }
+  set core 1
+  foreach pin $registers {
+    if {![dict exists $core_registers [get_full_name $pin]]} {
+      set core 0
+      break
+    }
+  }
+  set target $top_mean
+  foreach {pattern skew} $gate_skews {
+    if {[string match $pattern $name]} {
+      set target [expr {$top_mean + $skew}]
+    }
+  }
+  if {!$core || [register_mean $registers] >= $target - $gate_early} {
+    continue
+  }
+  set before [register_mean $registers]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set stages 0
+  while {[register_mean $registers] < $target - $gate_early / 2.0} {
+    if {$stages == 8} {
+      error "the clock gate $name is still early after 8 delay stages"
+    }
+    set delayed [add_clock_buffer clock_gate_delay_$gate_buffers BUFx4_ASAP7_75t_L $x $y [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    incr stages
+    incr gate_buffers
+    estimate_parasitics -placement
+  }
+  incr gates_delayed
+  puts [format "Clock gate %s: %d delay stages, registers from %.1f to %.1f ps against %.1f" \
+    $name $stages $before [register_mean $registers] $target]
+}
+puts "Clock gates delayed: $gates_delayed, $gate_buffers delay buffers"
+
 # Delay the top's tree until no feed must arrive before its head buffer
 set top_mean [top_register_mean]
 set needed 0.0

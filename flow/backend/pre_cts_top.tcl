@@ -61,3 +61,20 @@ dict for {side entry} $strip_roots {
   [[lindex $entry 0] findITerm A] connect $clock_net
 }
 puts "Core clock sinks moved to the strip roots: [dict get $moved north] north, [dict get $moved south] south"
+
+# Upsize the clock gates
+# The tree builder clocks a gate early by the depth of the tree behind it,
+# and the gate's own delay is part of that depth. On a trial tree of the
+# repaired table, each ICGx1 key gate took 156 ps to drive its branch's first
+# buffer, and its enable, which ends the table's replacement decision, met
+# the gate 97.7 ps late (placement parasitics at SS). Each gate of the top
+# becomes the four-times drive of the same cell family.
+set upsized 0
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $instance swapMaster $strong_gate
+    incr upsized
+  }
+}
+puts "Clock gates upsized: $upsized"

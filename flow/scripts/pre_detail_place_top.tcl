@@ -116,3 +116,112 @@ proc move_staging_cells_south {} {
 }
 lassign [move_staging_cells_south] registers followers
 puts "Edge staging cells moved from the north strip to the south strip: $registers registers, $followers other cells"
+
+# North registers south of the sketch
+# The global placer also works the other way: on the top of the repaired
+# table it left 71 key registers and 6 write-key registers in the south
+# strip, 160 um from every load of their outputs, which all lie north of the
+# sketch. Their key gates' trees then spanned both strips, so that the tree
+# builder clocked each gate 475 ps before its registers, and the gates'
+# enables, which end the replacement decision, missed by up to 336 ps after
+# the tree (a trial tree, placement parasitics at SS). Each register south
+# of the sketch whose loads all lie north of it, past the buffers that
+# repair put beside it, moves with those buffers to the lowest row above
+# the sketch at its own x. So do the buffers ahead of its data input that
+# serve only the north once it has moved. Scan inputs are left out, since a chain link to a
+# far neighbour costs only shift timing.
+
+# List a register's output buffers, or none if a load lies south
+proc buffers_to_north {instance north} {
+  set buffers {}
+  set nets {}
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set loads 0
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] || [[$other getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set load [$other getInst]
+      if {[string match {BUF*} [[$load getMaster] getName]] && ![$load isFixed]} {
+        lappend buffers $load
+        lappend nets [[$load findITerm Y] getNet]
+        continue
+      }
+      if {[[$other getBBox] yMin] < $north} {
+        return {}
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads ? [list $buffers] : {}}]
+}
+
+proc move_north_registers_north {} {
+  set block [ord::get_db_block]
+  set sketch_box [[$block findInst u_sketch] getBBox]
+  set middle [expr {([$sketch_box yMin] + [$sketch_box yMax]) / 2}]
+  set north [$sketch_box yMax]
+  set row_y ""
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y >= $north && ($row_y eq "" || $y < $row_y)} {
+      set row_y $y
+    }
+  }
+  if {$row_y eq ""} {
+    error "no row above the sketch"
+  }
+  set registers 0
+  set buffers 0
+  foreach instance [$block getInsts] {
+    if {[$instance isFixed] || [[$instance getMaster] isBlock] || ![[$instance getMaster] isSequential]} {
+      continue
+    }
+    if {[[$instance getBBox] yMax] > $middle} {
+      continue
+    }
+    set found [buffers_to_north $instance $north]
+    if {![llength $found]} {
+      continue
+    }
+    $instance setLocation [[$instance getBBox] xMin] $row_y
+    incr registers
+    foreach buffer [lindex $found 0] {
+      if {[[$buffer getBBox] yMax] <= $middle} {
+        $buffer setLocation [[$buffer getBBox] xMin] $row_y
+        incr buffers
+      }
+    }
+
+    # Take along the buffers ahead of its data input that now serve only the north
+    set data [$instance findITerm D]
+    set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match {BUF*} [[$buffer getMaster] getName]] || [$buffer isFixed]
+          || [[$buffer getBBox] yMax] > $middle || ![llength [buffers_to_north $buffer $north]]} {
+        break
+      }
+      $buffer setLocation [[$buffer getBBox] xMin] $row_y
+      incr buffers
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  return [list $registers $buffers]
+}
+lassign [move_north_registers_north] registers buffers
+puts "Registers moved from south of the sketch to the north channel: $registers registers, $buffers buffers"

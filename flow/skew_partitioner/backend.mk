@@ -22,6 +22,15 @@ export TOP_REGISTER_SKEW = u_hot_set_table.select_refresh* 100
 # Gated branches of the port registers more than this early are delayed
 # (post_cts_top.tcl)
 export PORT_GROUP_EARLY_PS = 20
+# Other clock gates whose registers are more than this early are delayed
+# ahead of the gate (post_cts_top.tcl)
+export CLOCK_GATE_EARLY_PS = 10
+# The key gates' enables end the table's replacement decision, and a key
+# gate clocks its branch about 220 ps ahead of its registers. The key
+# registers capture 50 ps late, which their own paths allow: on a trial tree
+# the gates' enables missed by up to 19.5 ps, while paths from the key
+# registers had 203 ps to spare and hold into them 116 ps (post_cts_top.tcl).
+export CLOCK_GATE_SKEW = u_hot_set_table.g_key* 50
 # Hold slack that the late search registers' data inputs get after repair
 # (post_cts_top.tcl)
 export LATE_REGISTER_HOLD_PS = 35
