@@ -483,3 +483,25 @@ eco-synth: $(ECO_LEVEL_OUT)/synth.v
 eco-route: $(ECO_LEVEL_OUT)/route.odb
 eco-final: $(ECO_LEVEL_OUT)/final.odb
 eco-views: $(ECO_LEVEL_OUT)/views/sketch_partition.lef
+
+# The top of the ECO revision: the frozen top's layout with the ECO sketch's
+# GDS merged in
+TOP_ECO_OUT := build/skew_partitioner_eco
+TOP_ECO_RESULTS := $(TOP_ECO_OUT)/backend/results/asap7/skew_partitioner/base
+$(TOP_ECO_OUT)/final.gds: build/$(TOP)/final.odb $(ECO_LEVEL_OUT)/final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp build/$(TOP)/final.odb $(TOP_ECO_RESULTS)/6_final.odb
+	echo 'read_db $(TOP_ECO_RESULTS)/6_final.odb; write_def $(TOP_ECO_RESULTS)/6_final.def' \
+		| openroad -exit -no_splash > $(TOP_ECO_OUT)/write_def.log 2>&1 || { tail -20 $(TOP_ECO_OUT)/write_def.log; exit 1; }
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(TOP)/backend.mk \
+		WORK_HOME=$(TOP_ECO_OUT)/backend NUM_CORES=$(NUM_CORES_$(TOP)) 'DONT_USE_CELLS=$(DONT_USE)' \
+		'ADDITIONAL_GDS=build/lane_partition/final.gds $(ECO_LEVEL_OUT)/final.gds' do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+# Flat timing of the ECO revision: the ECO sketch's netlist and SPEF under the frozen top
+FLAT_TIMING_ECO_OUT ?= build/flat_timing_eco
+.PHONY: eco-top-gds flat-timing-eco
+eco-top-gds: $(TOP_ECO_OUT)/final.gds
+flat-timing-eco: $(foreach level,$(LEVELS),build/$(level)/final.odb) $(ECO_LEVEL_OUT)/final.odb
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --out $(FLAT_TIMING_ECO_OUT) \
+		--netlist sketch_partition=$(ECO_LEVEL_OUT)/final.v --spef sketch_partition=$(ECO_LEVEL_OUT)/final.spef

@@ -51,13 +51,33 @@ for level in lane_partition sketch_partition skew_partitioner; do
   esac
 done
 
+# Build the fairness ECO revision and run the sign-off command on it
+step eco_synth make eco-synth
+step eco_views_sketch_partition make eco-views
+step eco_build_skew_partitioner make eco-top-gds
+for level in sketch_partition skew_partitioner; do
+  echo "signoff_all: signoff ${level}_eco"
+  signoff run "signoff/${level}_eco.toml" -j "$jobs" $record_flag --out "$out/${level}_eco" \
+    > "$out/signoff_${level}_eco.log" 2>&1
+  verdict=$(grep -E '^SIGNOFF ' "$out/signoff_${level}_eco.log" | tail -1)
+  case $verdict in
+    "SIGNOFF PASS"*) record "signoff_${level}_eco" PASS "$verdict" ;;
+    *) record "signoff_${level}_eco" FAIL "${verdict:-no verdict, see $out/signoff_${level}_eco.log}" ;;
+  esac
+done
+
 # Run the project's own checks
 step xcheck make xcheck XCHECK_OUT="$out/xcheck"
 step scan_shift python3 scripts/scan_shift.py lane_partition sketch_partition skew_partitioner \
   --stage final --out "$out/scan_shift"
+step scan_shift_eco python3 scripts/scan_shift.py sketch_partition --stage final \
+  --netlist sketch_partition=build/sketch_partition_eco/final.v --out "$out/scan_shift_eco"
 step layout_check make -k layout-check
 step layout_check_selftest make layout-check-selftest
 step flat_timing make flat-timing FLAT_TIMING_OUT="$out/flat_timing"
+step flat_timing_eco make flat-timing-eco FLAT_TIMING_ECO_OUT="$out/flat_timing_eco"
+step eco_bench make eco-bench ECO_OUT=build/eco
+step eco_bench_base make eco-bench-base ECO_OUT=build/eco
 step compare_traces make compare-traces COMPARE_TRACES_OUT="$out/compare_traces"
 step hot_index_probe make hot-index-probe HOT_INDEX_PROBE_OUT="$out/hot_index_probe"
 step ir_partition_feed make ir-partition-feed IR_FEED_OUT="$out/ir_feed" \
