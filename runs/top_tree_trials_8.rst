@@ -88,11 +88,19 @@ logged::
   setup repair: 235 endpoints, -119.864 ps before, +0.160 ps after (0 failing)
 
 The worst endpoint before and after repair was the key gate of entry 2.
-Hold repair was still running when this record was written.
+Hold repair inserted 4,168 buffers (6,382 in trial 1) and ended at +10.004
+ps against the 10 ps margin.
+
+The same trial's global route stage (``do-grt`` with the top's hooks)::
+
+  overflow:            0 on every layer, 486,479 um, 35,166 nets, 3 min 21 s
+  repair_timing:       24 endpoints failing setup before, +1.681 ps after
+                       (the same key gate)
+  hold:                243 endpoints, 245 buffers, +10.006 ps
 
 Not done
 --------
 
-The trials stop after the tree; none was routed. The real build of the top
+The trials stop after the global route; none was routed in detail. The real build of the top
 waits for the routed sketch's views, and the figures above will differ
 there.
