@@ -74,3 +74,8 @@ skew_partitioner_placement_fe0b34c_hook_middle,skew_partitioner,detailed placeme
 skew_partitioner_placement_7d43ffa,skew_partitioner,detailed placement (clear_start without the reset term),42.2,0.0,not run,not run,not run,not read
 skew_partitioner_placement_a0b574f,skew_partitioner,detailed placement (sketch abstract with the accept buffers),37.7,0.0,not run,not run,not run,not read
 skew_partitioner_placement_4a18f0d,skew_partitioner,detailed placement (sketch abstract with the accept buffers kept through placement),65.0,0.0,not run,not run,not run,not read
+top_tree_trial_1,skew_partitioner,clock tree (trial on the sketch's global-route views; flow before commit 2947176),-249.0,not read,10.0,not run,not run,not read
+top_tree_trial_3,skew_partitioner,clock tree (trial; constraints fixed; gates upsized),-14.1,not read,10.0,not run,not run,not read
+top_tree_trial_4,skew_partitioner,clock tree (trial; north registers moved),-18.7,not read,10.0,not run,not run,not read
+top_tree_trial_6,skew_partitioner,clock tree (trial; flow of commit 2947176),0.2,0.0,10.0,not run,not run,not read
+top_grt_trial_6,skew_partitioner,global route (trial; flow of commit 2947176),1.7,0.0,10.0,0,not run,not read
