@@ -140,29 +140,8 @@ estimate_parasitics -placement
 # tree's least_estimate[0] was clocked at 677 ps behind 60 ps of leaf wire
 # and 180 ps of slew, its neighbours at 613 ps (make build before the
 # split, placement parasitics at SS).
-# The tree builder's dummy loads (clkload*) hang on some leaves, and the
-# split passes over a leaf with any sink but a register or gate clock pin: on
-# the rebuilt top a register bank leaf of 60 um with one dummy load read
-# 64 ps of clock slew at TT against 60 ps (runs/top_rebuild_5.rst). The dummy
-# loads step off their nets for the split and return to the same nets.
-set dummy_loads {}
-foreach instance [$block getInsts] {
-  if {![string match clkload* [$instance getName]]} {
-    continue
-  }
-  foreach iterm [$instance getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend dummy_loads [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-}
 source flow/backend/split_clock_leaves.tcl
-puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)], dummy loads set aside: [llength $dummy_loads]"
-foreach entry $dummy_loads {
-  lassign $entry iterm net
-  $iterm connect $net
-}
+puts "Clock leaves split: [split_clock_leaves $::env(CLOCK_LEAF_SPAN_UM)]"
 global_connect
 puts "Cells moved to the channels of their pins: [move_cells_to_pin_channels]"
 detailed_placement

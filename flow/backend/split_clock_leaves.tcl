@@ -22,10 +22,29 @@ proc split_clock_iterm_center {iterm} {
 }
 
 # Returns the number of splits
+# The tree builder's dummy loads (clkload*) hang on some leaves, and a leaf
+# with any sink but a register or gate clock pin is passed over: on the
+# rebuilt top a register bank leaf of 60 um with one dummy load read 64 ps of
+# clock slew at TT (runs/top_rebuild_5.rst), and on the sketch of commit
+# 4a18f0d return-slot leaves of 8 registers over 115 um were left whole
+# (runs/sketch_clock_eco_2.rst). The dummy loads step off their nets for the
+# split and return to the same nets.
 proc split_clock_leaves {span_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span_limit [expr {$span_um * $dbu}]
+  set dummy_loads {}
+  foreach instance [$block getInsts] {
+    if {![string match clkload* [$instance getName]]} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend dummy_loads [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
   set split_count 0
   for {set round 0} {$round < 4} {incr round} {
     set splits 0
@@ -98,5 +117,10 @@ proc split_clock_leaves {span_um} {
       break
     }
   }
+  foreach entry $dummy_loads {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  puts "Clock leaf split: dummy loads set aside and restored: [llength $dummy_loads]"
   return $split_count
 }

@@ -1,0 +1,64 @@
+Sketch rebuild of commit 4a18f0d: detailed route, timing ECO, clock ECO
+======================================================================
+
+The sketch's make build of commit 4a18f0d (leaf balance and kept accept
+buffers) resumed from its global route on a new session. This record covers
+the detailed route and the ECO stage, which was stopped.
+
+Detailed route
+--------------
+
+``5_2_route`` on eight threads::
+
+  violations by iteration: 31,545  5,450  4,511  237  19  0
+  Elapsed time: 2:38:21, peak memory 33.75 GB
+
+Timing ECO
+----------
+
+``flow/backend/eco_timing.tcl`` under OpenRCX::
+
+  ECO before: worst setup -39.6 ps (functional), worst hold -2.3 ps (scan enable free),
+              0 slew and 0 capacitance violations
+  ECO round 1: 51 swaps taken back for hold
+  ECO round 1: 87 cells swapped to a faster flavour, worst setup 11.3 ps, worst hold -2.3 ps
+
+Clock ECO
+---------
+
+The decision session (``5_6_eco_route_decide.log``) read the clock slew at
+TT over 60 ps on 41 register clock pins (worst 111.0 ps, ``held_tag[4]`` of
+row 2, bank 2, return slot 2) and no port register beyond 58.8 ps of the
+mean. Every slow leaf was the gated net of a return-slot or queue-entry
+gate with 8 sinks, 3 to 5 of them 48 to 93 um from the leaf buffer. It
+listed 33 clock buffers and, for the scan inputs that the new buffers make
+later, 113 delay chains of 671 cells.
+
+The scratch route then had 849 changed nets and 1,052 nets across the new
+cells, kept 48,101 neighbours as regular wiring and held 48,320 nets. Two
+tries stopped on a pin without an access point, each on a different
+register of a neighbour net::
+
+  try 1: [ERROR DRT-1231] Pin gen_row[0].gen_bank[6].u_queue.gen_entry[3].gen_lane[1].stored_slot[0]/SI
+  try 2: [ERROR DRT-1231] Pin gen_row[1].gen_bank[3].u_bank.increment[8]/D
+
+The third try routed, but did not converge (violations by iteration)::
+
+  10,979  545  258  23  18 (7 times)  42 (7 times)  209  206 ...  166 ...
+  317  314 ...  258 ...  607  601  601
+
+It was stopped in its 37th iteration, after 1 h 45 min of the stage, so the
+build has no ECO, hold, final or view stage of this sketch.
+
+Cause and next step
+-------------------
+
+The slow leaves come from the tree, not from routing: their sinks stand far
+from the leaf buffer. The leaf split after the tree
+(``split_clock_leaves.tcl``, 40 um) split 12 leaves on this build, and the
+leaf balance then ran. The split must reach the gated leaves that the
+decision session names, so that the routed sketch needs no clock buffers
+and no scan-input delay chains after detailed routing. Where leaves still
+need repair, it belongs before detailed routing, on the global-route
+database, where the full detailed route then routes the change with
+everything else. Neither has been done yet.

@@ -15,44 +15,52 @@ and what the ports and registers show is `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**, and the top and the sketch have changed
-since their last layout. Four faults were repaired in commits a34b984 to
-fe0b34c: misses of a key held in the hot-set table, or being entered, were
-lost or took the replacement grant from a new key; a least entry refreshed
-every cycle or two could never be replaced; the core reset was asserted
-asynchronously into synchronous-reset logic, so a splitter write could reach
-three lanes and end OKAY; and `fabric_rst_n` had a 750 ps input delay
-instead of the AHB-Lite budget of 1.1 ns (`runs/hot_set_reset_repair.rst`).
-Those repairs changed only the top, which has been synthesized and placed
-with them (worst setup +65.0 ps with ideal clocks on the sketch abstract of
-commit 4a18f0d) but not yet routed or signed off.
+The design is **not signed off**. The lane is signed off; the sketch and
+the top have changed since their last sign-off and are being laid out
+again, and the fairness ECO's routed stage and sign-off configurations are
+written but not yet run on a routed sketch.
 
-The sketch changed after that in three ways, and is being rebuilt from
-synthesis. Its clock leaves behind the clock gates came up to 75 ps before
-the median register, which the hold repair met with 12,748 buffers; a hook
-now delays the early leaves (commit 6ea200d). At the clock tree stage the
-register arrivals at SS went from 385.7 to 494.4 ps to 448.2 to 497.6 ps in
-a trial, and spread over 47 to 49 ps in the flow's two builds since; the
-hold repair's buffer count varied from 780 to 12,086 between those runs,
-and was not cured by the balance (`runs/sketch_leaf_balance.rst`). Each lane's accept now passes through a
-kept buffer, so that the fairness ECO can change the decision ahead of it
-(commit a0b574f, `runs/fairness_eco_rtl.rst`), and the flow keeps those
-buffers through the global placer's buffer removal (commit 4a18f0d). Its
-flow constraints no longer time `scan_en` for setup at the functional
-period, which sign-off never does (commit a0b574f).
+The RTL changed in three ways since the last signed-off layout (commit
+7b252db). Four faults were repaired in commits a34b984 to fe0b34c (misses
+of a key held in the hot-set table or being entered were lost or took the
+replacement grant from a new key; a least entry refreshed every cycle or
+two could never be replaced; the core reset was asserted asynchronously into
+synchronous-reset logic; `fabric_rst_n` had 750 ps of input delay instead
+of the AHB-Lite budget of 1.1 ns, `runs/hot_set_reset_repair.rst`). Each
+lane's accept in the sketch passes through a kept buffer, the fairness
+ECO's point of change (commit a0b574f). The sketch's flow delays the
+clock leaves behind its clock gates (commit 6ea200d).
 
-Every figure of the sketch and the top below, and the flat figures, come
-from the layout of commit 7b252db, before these changes; on 2026-12-26
-`signoff` ran whole on that sketch and top (`--record`), and the project's
-own checks ran on that build, unless a row names another run. The work
-machine was then replaced, with an empty build folder. On the new machine,
-at commit 40f037e, `make` rebuilt the lane to GDS and signed it off
-again (below). The sketch's rebuild from synthesis at commit 4a18f0d went
-through its global route in 25 minutes (1 h 31 min before) with no overflow,
-setup +20.06 ps and hold +10.00 ps in the flow's constraints and 57%
-utilization, and its detailed route was running when this status was
-written, and a full rebuild of all three levels
-with the top does not fit in one working session here.
+The top's clock tree had not been built on the repaired RTL. Trials of its
+tree stage on the sketch's global-route views found three causes of setup
+misses, fixed in commit 2947176 (`runs/top_tree_trials_8.rst`): the core
+reset's input delay counted from the mean register's clock latency, which
+`-ignore_clock_latency` does not take off (-269.6 ps on `in3_ready`); the
+global placer left 71 key registers south of the sketch, 160 um from their
+loads; and the key gates, whose enables end the replacement decision, were
+clocked by the depth of the tree behind them ahead of their registers. With
+the reset's input delay on the clock, the registers moved north, the clock
+gates upsized and delayed, and the key registers capturing 50 ps late, the
+trial tree met setup after repair (+0.16 ps) and its global route had no
+overflow, setup +1.68 ps and hold +10.01 ps in the flow's constraints.
+These trials were not routed in detail and are not the top's build.
+
+The sketch of commit 4a18f0d was routed in detail with 0 violations (2 h
+38 min on eight threads, 33.8 GB) and its timing ECO took setup from -39.6
+ps to +11.3 ps with 87 threshold voltage swaps. Its clock ECO then listed
+33 clock buffers for 41 register clock pins over the 60 ps slew limit, all
+on gated leaves whose sinks stand 48 to 93 um from the leaf buffer, and 671
+delay cells for the scan inputs that those buffers make later. Its scratch
+route of 1,901 nets stopped twice on a pin without an access point and did
+not converge on the third try (601 violations in its 37th iteration), and
+was stopped (`runs/sketch_clock_eco_2.rst`). So the sketch has no final
+database or views of this commit, and the top cannot be built on it. The
+next step is to split those gated leaves after the tree, so that no clock
+change is left for the routed database.
+
+Unless a row names another run, every figure of the sketch and the top
+below, and the flat figures, come from the layout of commit 7b252db and its
+sign-off of 2026-12-26.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 27 checks (signoff 1.6d,
   `signoff run signoff/lane_partition.toml -j 4` of 2026-12-26 on the make
