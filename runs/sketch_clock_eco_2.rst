@@ -61,4 +61,27 @@ decision session names, so that the routed sketch needs no clock buffers
 and no scan-input delay chains after detailed routing. Where leaves still
 need repair, it belongs before detailed routing, on the global-route
 database, where the full detailed route then routes the change with
-everything else. Neither has been done yet.
+everything else. The split skipped them because each such leaf also carries one of the
+tree builder's dummy loads (``clkload*``), and the split passes over a leaf
+with any sink but a register or gate clock pin. The top's hook already set
+those loads aside around the split; ``split_clock_leaves.tcl`` now does it
+for both levels. The sketch's tree stage of the next build logged::
+
+  Clock leaf split: dummy loads set aside and restored: 889
+  Clock leaves split: 129                          (12 before)
+
+An odb count of the leaves in ``cts.odb`` (a register's distance from its
+leaf driver, Manhattan):
+
+================================  =============  ==============
+Tree stage                        Before (12)    After (129)
+================================  =============  ==============
+Leaves                            1,277          1,394
+Leaves with a register > 40 um    44             15
+Leaves with a register > 60 um    34             0
+Farthest register                 94.9 um        53.0 um
+================================  =============  ==============
+
+That build was still in global routing when this record was written; its
+routed clock slew, and whether its clock ECO then has anything left to do,
+are not known yet.
