@@ -155,11 +155,56 @@ flags' next state, the scan chain or any sequence of cycles. The structural
 check of the script covers the room flags' next state only in that every
 path to it passes the new accept.
 
+Routed database: a trial of the routed stage
+--------------------------------------------
+
+``eco/fairness_route.tcl`` is the ECO as a flow stage (``make eco-route``):
+it runs the netlist edit on a copy of the routed sketch, takes out only the
+fillers within 3 um by 1 um of each new cell's target and fills the gaps
+again, and routes every net on a new cell, and every net whose M1 or M2
+wiring crosses one, in the sketch's scratch route session
+(``flow/backend/scratch_route.tcl``). A router marker left, or a changed
+net without a wire, stops it.
+
+The sketch of this session has no final database, so the stage ran by hand
+on a copy of the detailed-routed ``route.odb`` of commit 4a18f0d (0
+router violations), in a scratch work folder::
+
+  Fairness ECO: created 195 cells (4 flops)
+  Fairness ECO: new flops in the chain between u_accept_logic.room_at_least\[36\]$_SDFF_PN0_
+                and u_accept_logic.room_at_least\[37\]$_SDFF_PN0_/SI
+  Fairness ECO: removed 1826 fillers around the new cells
+  Fairness ECO: cells added 195, removed 0, moved 0; largest legalizer move of a new cell 1.68 um
+  Fairness ECO: every load of the room flags reads them through the new accept
+  Fairness ECO: 396 nets on the new cells, 308 nets across them
+  ECO scratch   30s: 13277 neighbours stay regular wiring
+  ECO scratch   40s: 83832 nets held
+
+The clock leaf on the routed tree was ``clknet_leaf_382_core_clk_regs``, 9
+of the 96 room flags' leaf. The scratch route did not converge (violations
+by iteration)::
+
+  3,583  326  203  45  42 (7 times)  78 (7 times)  287  278 (4 times)  150 ...
+
+It was stopped in its 26th iteration, the same course as the sketch's
+clock ECO in that session (``runs/sketch_clock_eco_2.rst``). The scratch
+session's method, which holds most nets as special wiring and keeps the
+nets near the changed ones regular, does not close these changes. The
+routed ECO therefore has no database, GDS or sign-off yet. The next try
+is the detailed router on the whole edited database with the changed nets'
+wires destroyed (as the ECO notes of ``signoff help closing`` describe
+for 40 hold buffers), which the sketch's earlier clock ECO found
+slow (64 iterations in 71 minutes) but which routes every net under the
+same rules.
+
 Not done or not checked
 -----------------------
 
-- Routing after the ECO, the routed database and the ECO's own sign-off
-  configuration have not been made.
+- The ECO's own sign-off configurations are written
+  (``signoff/sketch_partition_eco.toml``, ``signoff/skew_partitioner_eco.toml``)
+  and pass ``lock``, ``design`` and, for the sketch, ``bench`` (15 of 15
+  items, 3.827 and 3.774 tuples per cycle with ``+revision=eco``); the
+  routed ECO has not converged, so no check of the layout has run.
 - The timing of the accept path after the edit was not measured.
 - The clock leaf on a placed database is ``core_clk`` itself, so the leaf
   choice on a real clock tree is untested.

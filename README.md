@@ -17,8 +17,9 @@ and what the ports and registers show is `doc/interface.rst`.
 
 The design is **not signed off**. The lane is signed off; the sketch and
 the top have changed since their last sign-off and are being laid out
-again, and the fairness ECO's routed stage and sign-off configurations are
-written but not yet run on a routed sketch.
+again. The fairness ECO has its RTL patch, bench run, netlist edit, routed
+stage and sign-off configurations; its routed stage did not converge in a
+trial on the routed sketch, so neither revision has a signed-off layout.
 
 The RTL changed in three ways since the last signed-off layout (commit
 7b252db). Four faults were repaired in commits a34b984 to fe0b34c (misses
@@ -55,8 +56,20 @@ route of 1,901 nets stopped twice on a pin without an access point and did
 not converge on the third try (601 violations in its 37th iteration), and
 was stopped (`runs/sketch_clock_eco_2.rst`). So the sketch has no final
 database or views of this commit, and the top cannot be built on it. The
-next step is to split those gated leaves after the tree, so that no clock
-change is left for the routed database.
+slow leaves had been passed over by the split after the tree, because each
+also carries one of the tree builder's dummy loads; the split now sets them
+aside on every level (commit c83fe2c). On the sketch's next tree it split
+129 leaves instead of 12, and no register stands more than 53 um from its
+leaf driver (94.9 um before). That build was in global routing at the end
+of this session; its detailed route, ECO stages, views and sign-off, and
+the top's build on its views, are the next work.
+
+The fairness ECO's routed stage (`make eco-route`, `eco/fairness_route.tcl`)
+ran on a copy of the routed sketch of commit 4a18f0d: 195 cells added, none
+moved, every room flag load behind the new accept, and 704 nets to route.
+Its scratch route (the sketch clock ECO's method, most nets held as special
+wiring) fell from 3,583 violations to 42 and then rose again (150 in its
+26th iteration), and was stopped (`runs/fairness_eco_netlist.rst`).
 
 Unless a row names another run, every figure of the sketch and the top
 below, and the flat figures, come from the layout of commit 7b252db and its
@@ -191,7 +204,7 @@ below come from the runs recorded in `runs/`; each row names its source.
 | Four-state run | no control output unknown after reset | none unknown, macros starting at X | `make xcheck` | met on RTL |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, in CI | met |
 | Gate simulation, equivalence, DRC, LVS, power | pass | gate simulation, equivalence, LVS and power pass on every level (LVS traces metal to the pins; the kit has no LVS deck); DRC passes on the lane and fails on the sketch and at the top (the sketch's clock ECO) | sign-off and flat timing of 2026-12-26 on the make builds of commit 7b252db (lane: 2026-12-25) | open (DRC) |
-| Fairness ECO | second revision | RTL patch (`eco/fairness.patch`), model and bench run done: the `fairness` run fails on the frozen RTL (22 of 3,102 cycles differ) and passes on the patched copy, with 3.827 and 3.774 tuples per cycle; the netlist edit adds 195 cells (4 flops) and moves none on the placed sketch of commit 4a18f0d, and its accept cone proves equal to the patched RTL; the edit on the routed database, its routing, its sign-off configuration and sign-off are not done | `make eco-bench`, `make eco-bench-base`, `runs/fairness_eco_rtl.rst`, `runs/fairness_eco_netlist.rst` | open |
+| Fairness ECO | second revision | RTL patch (`eco/fairness.patch`), model and bench run done: the `fairness` run fails on the frozen RTL (22 of 3,102 cycles differ) and passes on the patched copy, with 3.827 and 3.774 tuples per cycle (also under `signoff --only lock,design,bench` of `signoff/sketch_partition_eco.toml`); the netlist edit adds 195 cells (4 flops) and moves none on the placed and on the routed sketch of commit 4a18f0d, and its accept cone proves equal to the patched RTL; the routed stage's scratch route did not converge, so the ECO has no routed database, GDS or sign-off | `make eco-bench`, `make eco-bench-base`, `runs/fairness_eco_rtl.rst`, `runs/fairness_eco_netlist.rst` | open |
 
 Detailed routing takes 1 h 28 min for the lane on four threads and 2 h 43
 min for the sketch on eight (33 GB), with each partition's own global route
@@ -213,6 +226,16 @@ the hot-set table's refresh flags and search candidate registers capture
 100 ps late on purpose (`TOP_REGISTER_SKEW`); trials are in
 `runs/partition_signoff_2.rst`, `runs/rebuild_and_top_tree.rst`,
 `runs/top_rebuild_5.rst` and `runs/top_rebuild_6.rst`.
+
+Known weaknesses of this session's work: the scratch route that both
+sketch ECO stages use did not converge on either (the clock ECO's 1,901
+nets, the fairness ECO's 704); `flow/sketch_partition/eco_route.tcl` still
+holds its own copy of the wire take-back that `flow/backend/scratch_route.tcl`
+now shares with the fairness ECO; the top's key registers capture 50 ps
+after the mean on purpose (`CLOCK_GATE_SKEW`), inside the 100 ps by which
+the refresh flags already do, so the core skew target stays out of reach
+as long as those flags need their skew; the top's new placement and clock
+hooks ran only in trials on the sketch's global-route views.
 
 Known weaknesses: in the sketch's control draw, mutant 106 survives (a write
 to one return slot of row 2, bank 0, lane 3 that overwrites bit 5 of the
@@ -281,11 +304,12 @@ judges what the flow builds. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make hot-index-probe` | forces a lane's offer index beyond the hot set, without a hit (must pass unreported) and with one (must be reported) |
 | `make reset-splitter-probe` | the bench's `reset_splitter` run under a probe top that delays the core reset into the register bank and three lanes by part of a cycle, swept across a splitter write; every lane and the read-back must agree with the response (`scripts/reset_splitter_probe.sh OUT COMMIT` takes another commit's RTL, and fails on commit fdee845) |
 | `make ir-partition-feed`, `make ir-partition-feed-selftest` | static drop of the top's grid from the M9 straps to the partitions' supply pins, each partition's power spread over its M6 to M7 vias, and its self-test |
-| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (hours from an empty build folder; `SIGNOFF_JOBS` sets the cores of each run, `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`) |
+| `make signoff` | every level to GDS, the ECO revision of the sketch and the top, `signoff run` on each of the five configurations, and the project's own checks (hours from an empty build folder; `SIGNOFF_JOBS` sets the cores of each run, `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`) |
 | `signoff run signoff/skew_partitioner.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 model/partitioner_model.py --check` | the reference model's self test |
 | `make eco-rtl`, `make eco-bench`, `make eco-bench-base` | the fairness ECO's RTL (the frozen RTL with `eco/fairness.patch`, in `build/eco/rtl`), the bench on it with the `fairness` run, and the `fairness` run on the frozen RTL, which must fail |
-| `eco/fairness_netlist.tcl`, `scripts/eco_accept_check.py` | the fairness ECO's netlist edit on a copy of a sketch database, and a SAT check of the edited accept cone against the patched RTL (commands in `runs/fairness_eco_netlist.rst`; not yet a flow stage) |
+| `make eco-synth`, `make eco-route`, `make eco-final`, `make eco-views`, `make eco-top-gds`, `make flat-timing-eco` | the ECO revision: the patched RTL through the flow's synthesis (sign-off's equivalence reference), the netlist edit and its route on a copy of the routed base sketch, its GDS and views, the frozen top's GDS with the ECO sketch, and flat timing with the ECO sketch (in `build/sketch_partition_eco` and `build/skew_partitioner_eco`) |
+| `scripts/eco_accept_check.py` | a SAT check of an edited netlist's accept cone against the patched RTL (commands in `runs/fairness_eco_netlist.rst`) |
 
 `build/` is best made a link to a folder outside the checkout. Every stage
 reruns when the content of its inputs changes.
