@@ -79,3 +79,6 @@ top_tree_trial_3,skew_partitioner,clock tree (trial; constraints fixed; gates up
 top_tree_trial_4,skew_partitioner,clock tree (trial; north registers moved),-18.7,not read,10.0,not run,not run,not read
 top_tree_trial_6,skew_partitioner,clock tree (trial; flow of commit 2947176),0.2,0.0,10.0,not run,not run,not read
 top_grt_trial_6,skew_partitioner,global route (trial; flow of commit 2947176),1.7,0.0,10.0,0,not run,not read
+sketch_partition_route_4a18f0d,sketch_partition,detailed route (make build of commit 4a18f0d; 2 h 38 min on 8 threads; 33.8 GB),-39.6,not read,-2.3,0,0 (router),not read
+sketch_partition_eco_4a18f0d,sketch_partition,timing ECO then clock ECO (87 swaps to +11.3 ps; clock ECO scratch route stopped in iteration 37 at 601 router violations),11.3,not read,-2.3,not run,601 (router),not read
+sketch_partition_fairness_route_trial,sketch_partition,fairness ECO routed stage by hand on a copy of route.odb of commit 4a18f0d (scratch route stopped in iteration 26 at 150 router violations),not read,not read,not read,not run,150 (router),not read
