@@ -82,6 +82,17 @@ Leaves with a register > 60 um    34             0
 Farthest register                 94.9 um        53.0 um
 ================================  =============  ==============
 
-That build was still in global routing when this record was written; its
-routed clock slew, and whether its clock ECO then has anything left to do,
-are not known yet.
+That build then stopped in its global route stage. The first global route
+had no overflow (41.58% usage), but after the repair (111 buffers for slew,
+123 setup endpoints, 1,657 hold endpoints, 993 s) the incremental route
+ended with::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The build of the same commit without the split's change had 1,404 hold
+endpoints at this stage, and its incremental route passed. The tree stage
+of this build added 117 more leaf drivers, moved to the centres of their
+halves, and 660 leaf delay buffers against 544. Where the congestion lies,
+and which of these added it, has not been read; that and a new global
+route are the next work on the sketch, so its routed clock slew is not
+known yet.
