@@ -92,7 +92,17 @@ ended with::
 The build of the same commit without the split's change had 1,404 hold
 endpoints at this stage, and its incremental route passed. The tree stage
 of this build added 117 more leaf drivers, moved to the centres of their
-halves, and 660 leaf delay buffers against 544. Where the congestion lies,
-and which of these added it, has not been read; that and a new global
-route are the next work on the sketch, so its routed clock slew is not
-known yet.
+halves, and 660 leaf delay buffers against 544. ``congestion.rpt`` names one
+global-route cell::
+
+  violation type: Vertical congestion
+    srcs: 17 nets, among them clknet_0__072343_, clknet_0__072342_ and clock_leaf_delay_467
+    comment: capacity:18 usage:19 overflow:1
+    bbox = (140.7900, 65.5500) - (141.3600, 66.1200)
+
+So the stage failed on one track of one cell, where two gated trees' root
+nets and a leaf delay chain cross. The stock incremental route after repair
+stops on any overflow. How to clear it (room around the leaf delay chains,
+or the router's adjustment on that layer) has not been tried; a new global
+route is the next work on the sketch, so its routed clock slew is not known
+yet.

@@ -61,10 +61,11 @@ also carries one of the tree builder's dummy loads; the split now sets them
 aside on every level (commit c83fe2c). On the sketch's next tree it split
 129 leaves instead of 12, and no register stands more than 53 um from its
 leaf driver (94.9 um before). That build then stopped in its global route:
-the route after the stage's repair (1,657 hold endpoints) ended with
-congestion (GRT-0116), where the build without the change had passed. Its
-congestion map, a new global route, the detailed route, ECO stages, views
-and sign-off, and the top's build on its views, are the next work.
+the route after the stage's repair (1,657 hold endpoints) ended with one
+track of overflow in one cell, where two gated trees' root nets and a leaf
+delay chain cross (GRT-0116), and the build without the change had passed.
+Clearing that cell, the detailed route, ECO stages, views and sign-off, and
+the top's build on its views, are the next work.
 
 The fairness ECO's routed stage (`make eco-route`, `eco/fairness_route.tcl`)
 ran on a copy of the routed sketch of commit 4a18f0d: 195 cells added, none
