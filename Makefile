@@ -414,7 +414,7 @@ eco-bench-base:
 
 # The ECO revision of the sketch
 # The patched RTL is synthesized as the equivalence reference. The netlist
-# edit and its scratch route run on a copy of the routed base sketch, whose
+# edit and its incremental route run on a copy of the routed base sketch, whose
 # GDS and views follow in build/sketch_partition_eco. The base's databases
 # are never written.
 ECO_LEVEL_OUT := build/sketch_partition_eco
@@ -423,7 +423,7 @@ ECO_BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES_sketch_partition) 'DONT_USE_CELLS=$(DONT_USE)'
 ECO_BACKEND_RESULTS := $(ECO_LEVEL_OUT)/backend/results/asap7/sketch_partition/base
 ECO_EDIT_SCRIPTS := $(ECO_PATCH) eco/fairness_delta.sv eco/fairness_delta.tcl eco/fairness_netlist.tcl \
-	eco/fairness_route.tcl flow/backend/scratch_route.tcl flow/sketch_partition/eco_route_scratch.tcl
+	eco/fairness_route.tcl flow/backend/scratch_route.tcl flow/sketch_partition/global_route.tcl
 
 $(ECO_LEVEL_OUT)/synth.hash: $(ECO_PATCH) $(COMMON) flow/sketch_partition/config.mk \
 		$(wildcard constraints/sketch_partition/*.sdc) $(SYNTH_SCRIPTS) $(SYNTH_INPUTS_sketch_partition) FORCE
