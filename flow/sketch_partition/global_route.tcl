@@ -15,9 +15,9 @@ set_global_routing_layer_adjustment M6 0.15
 
 # Repair after the first route (global_route_repair.tcl)
 # The stock repair's incremental routes stop on any overflow. On the build of
-# commit d8f6bb8 the route after its hold repair (1,657 endpoints) ended with
-# one track of overflow in one cell (GRT-0116), where the first route had
-# none. The repair therefore runs in global_route_repair.tcl, whose
-# incremental routes may leave overflow and whose last step routes every net
-# again with the full congestion iterations, and fails on any overflow left.
+# commit d8f6bb8 the route after its timing repair ended with one track of
+# overflow in one cell (GRT-0116), where the first route had none. The
+# repair therefore runs in global_route_repair.tcl, whose incremental routes
+# may leave overflow, and which routes the nets of each overflowing cell
+# again and stops on any overflow left.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
