@@ -24,6 +24,7 @@
   "bench": {
     "top": "skew_partitioner_tb",
     "files": [
+      "rtl/lib/keep_buffer.sv",
       "rtl/sketch/*.sv",
       "rtl/top/*.sv",
       "macros/fakeregfile_64x64.v",

@@ -82,3 +82,11 @@ top_grt_trial_6,skew_partitioner,global route (trial; flow of commit 2947176),1.
 sketch_partition_route_4a18f0d,sketch_partition,detailed route (make build of commit 4a18f0d; 2 h 38 min on 8 threads; 33.8 GB),-39.6,not read,-2.3,0,0 (router),not read
 sketch_partition_eco_4a18f0d,sketch_partition,timing ECO then clock ECO (87 swaps to +11.3 ps; clock ECO scratch route stopped in iteration 37 at 601 router violations),11.3,not read,-2.3,not run,601 (router),not read
 sketch_partition_fairness_route_trial,sketch_partition,fairness ECO routed stage by hand on a copy of route.odb of commit 4a18f0d (scratch route stopped in iteration 26 at 150 router violations),not read,not read,not read,not run,150 (router),not read
+sketch_partition_cts_3ea229d,sketch_partition,clock tree (make from an empty build folder at commit 3ea229d; 129 leaves split; 12071 hold buffers at the tree's repair; runs/sketch_global_route_3.rst),not read,not read,not read,not run,not run,not read
+sketch_partition_grt_3ea229d,sketch_partition,global route (make at commit 3ea229d: two repair rounds then every net routed again; detailed route stopped),-34.14,not read,-83.51,0,not run,not read
+sketch_grt_trial_t1,sketch_partition,global route trial (round 1; full route; round 2),-66.62 (after round 2; -8.15 after round 1; -163.28 after the full route),not read,2.69 (after round 2; -17.06 after round 1),0 (after round 2; report file not read right),not run,not read
+sketch_grt_trial_t2,sketch_partition,global route trial (stock repair; M3 adjustment 0.35),not read,not read,not read,GRT-0116 (2 cells),not run,not read
+sketch_grt_trial_t4,sketch_partition,global route trial (targeted route again of the overflowing cell's nets),not read,not read,not read,1 cell (stage stopped),not run,not read
+sketch_grt_trial_t5,sketch_partition,global route trial (as t6 with M5 adjustment 0.10),not read,not read,not read,1 cell (stage stopped),not run,not read
+sketch_grt_trial_t6,sketch_partition,global route trial (route again and spread cells; commit 064331a),not read,not read,not read,1 cell (stage stopped),not run,not read
+lane_partition_route_3ea229d,lane_partition,detailed route and ECO (make from an empty build folder at commit 3ea229d; route 2 h 05 min on 4 threads; 14 swaps),3.1 (ECO's own read),not read,7.7 (ECO's own read),0,0 (router),not read

@@ -12,10 +12,9 @@
 # stage stops if overflow is left. In a trial on the tree stage of commit
 # 3ea229d the stock round's last incremental route left one track of
 # overflow in one cell (140.79, 65.55 um; capacity 18, usage 19), and
-# routing every net again
-# from scratch cleared it but took setup at global route from -8.2 ps to
-# -163.3 ps and hold from -17.1 ps to -46.6 ps, with detours on the tree's
-# nets (runs/sketch_global_route_3.rst).
+# routing every net again from scratch cleared it but took setup at global
+# route from -8.2 ps to -163.3 ps and hold from -17.1 ps to -46.6 ps, with
+# detours on the tree's nets (runs/sketch_global_route_3.rst).
 
 # Overflowing cells and their nets after an incremental route
 # The router writes its congestion report to the first route's report file

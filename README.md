@@ -64,27 +64,48 @@ leaf driver (94.9 um before). That build then stopped in its global route:
 the route after the stage's repair (1,657 hold endpoints) ended with one
 track of overflow in one cell, where two gated trees' root nets and a leaf
 delay chain cross (GRT-0116), and the build without the change had passed.
-Clearing that cell, the detailed route, ECO stages, views and sign-off, and
-the top's build on its views, are the next work.
+
+The sketch's global route stage was rebuilt and tried again from the same
+tree (`runs/sketch_global_route_3.rst`). Routing every net again after the
+repair cleared the overflow but took setup at global route from -8.2 ps to
+-163.3 ps and hold from -17.1 ps to -46.6 ps (detours on the tree's nets);
+the detailed route started on such a database was stopped. Routing the nets
+of the overflowing cell again, and spreading the cells beside it, moved the
+one track of overflow to a neighbouring cell, and with more M5 capacity it
+moved to a cell south of the macros; each such cell carries root nets of
+the gated branches, which take more than one track under the tree's
+non-default rule. The stage (`flow/sketch_partition/global_route_repair.tcl`)
+now routes the overflowing cells' nets again and spreads their cells, and
+stops on any overflow left, so `make` stops the sketch at global route. The
+tree's non-default rule on the gated roots and the logic density in the
+channels between macros are the next work, then the sketch's detailed
+route, ECO stages, views and sign-off, and the top's build on its views.
 
 The fairness ECO's routed stage (`make eco-route`, `eco/fairness_route.tcl`)
 ran on a copy of the routed sketch of commit 4a18f0d: 195 cells added, none
 moved, every room flag load behind the new accept, and 704 nets to route.
 Its scratch route (the sketch clock ECO's method, most nets held as special
 wiring) fell from 3,583 violations to 42 and then rose again (150 in its
-26th iteration), and was stopped (`runs/fairness_eco_netlist.rst`).
+26th iteration), and was stopped (`runs/fairness_eco_netlist.rst`). The
+stage now destroys the changed and crossing nets' wires, routes them by the
+incremental global route and runs the detailed router over the whole block
+with every other wire in place (commit 3ea229d); that form has not run,
+since the sketch has no routed database of its current flow.
 
 Unless a row names another run, every figure of the sketch and the top
 below, and the flat figures, come from the layout of commit 7b252db and its
 sign-off of 2026-12-26.
 
 - **Lane partition: signed off.** SIGNOFF PASS, 27 checks (signoff 1.6d,
-  `signoff run signoff/lane_partition.toml -j 4` of 2026-12-26 on the make
-  build from an empty build folder at commit 40f037e; lane inputs are
+  `signoff run signoff/lane_partition.toml -j 4` of 2026-12-27 on the make
+  build from an empty build folder at commit 3ea229d; lane inputs are
   unchanged since commit 48f0771), setup +6.55 ps, hold +7.68 ps, cell area
-  2,859.4 um2, the same figures as its runs of 2026-12-25 and of 2026-12-26
-  at commit 48f0771. Detailed route: 0 violations in 1 h 37 min on four
-  threads (4 h 09 min before, beside two other layout runs).
+  2,859.4 um2, power 5.40 mW, the same figures as its runs of 2026-12-25
+  and 2026-12-26. The first run of that day failed bench, coverage,
+  mutants, gatesim, power, ir and record: the lane's bench reads the
+  sketch's RTL, whose accept buffers (commit a0b574f) need
+  `rtl/lib/keep_buffer.sv`, which the lane's design file did not list; it
+  does now. Detailed route: 0 violations in 2 h 05 min on four threads.
 - **Sketch partition: timing and clocks closed, FAIL on routing, DRC and
   IR.** SIGNOFF FAIL, 24 checks pass: setup +3.8 ps at SS, hold +3.1 ps at
   FF and +11.2 ps at TT in both modes, clock slew 56.4 ps (limit 60 ps), port
