@@ -165,7 +165,8 @@ sign-off of 2026-12-26.
   the partitions' detailed routes alone take 1 h 28 min and 2 h 43 min
   here, so a full rebuild of all three levels does not fit in one working
   session on this machine.
-- CI (`.ci/run`) passed at commit 4878306 in a fresh clone with an empty
+- CI (`.ci/run`) passed on the landing of commit f160b00 (1,601 s), and at
+  commit 4878306 in a fresh clone with an empty
   home folder ("ci: 9 passed, 0 failed"), in 60 minutes at low priority
   beside three layout runs (26 minutes at commit 69d1b65 beside one); it now
   also builds the reset probe. CI runs the flow through global placement,
