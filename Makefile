@@ -137,11 +137,16 @@ CTS_SCRIPTS_sketch_partition := flow/scripts/post_cts.tcl flow/backend/pre_cts.t
 	flow/backend/post_cts_sketch.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl
 CTS_SCRIPTS_skew_partitioner := flow/scripts/post_cts.tcl flow/backend/pre_cts.tcl flow/backend/pre_cts_top.tcl \
 	flow/backend/post_cts_top.tcl flow/backend/split_clock_leaves.tcl flow/backend/scan_input_hold.tcl $(foreach block,$(PARTITIONS),build/$(block)/views.hash)
+# Shared scripts that a level's global route hook sources
+GRT_SCRIPTS_sketch_partition := flow/backend/gated_branch_rules.tcl
+GRT_SCRIPTS_lane_partition :=
+GRT_SCRIPTS_skew_partitioner := flow/backend/gated_branch_rules.tcl
 define backend_rules
 build/$(1)/cts.hash: build/$(1)/place.hash flow/backend.mk flow/$(1)/backend.mk $(CTS_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
 
-build/$(1)/grt.hash: build/$(1)/cts.hash $(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_repair.tcl) FORCE
+build/$(1)/grt.hash: build/$(1)/cts.hash $(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_repair.tcl) \
+		$(GRT_SCRIPTS_$(1)) FORCE
 	$$(hash_inputs)
 
 build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
@@ -423,7 +428,8 @@ ECO_BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES_sketch_partition) 'DONT_USE_CELLS=$(DONT_USE)'
 ECO_BACKEND_RESULTS := $(ECO_LEVEL_OUT)/backend/results/asap7/sketch_partition/base
 ECO_EDIT_SCRIPTS := $(ECO_PATCH) eco/fairness_delta.sv eco/fairness_delta.tcl eco/fairness_netlist.tcl \
-	eco/fairness_route.tcl flow/backend/scratch_route.tcl flow/sketch_partition/global_route.tcl
+	eco/fairness_route.tcl flow/backend/scratch_route.tcl flow/sketch_partition/global_route.tcl \
+	flow/backend/gated_branch_rules.tcl
 
 $(ECO_LEVEL_OUT)/synth.hash: $(ECO_PATCH) $(COMMON) flow/sketch_partition/config.mk \
 		$(wildcard constraints/sketch_partition/*.sdc) $(SYNTH_SCRIPTS) $(SYNTH_INPUTS_sketch_partition) FORCE

@@ -21,3 +21,14 @@ set_global_routing_layer_adjustment M6 0.15
 # may leave overflow, and which routes the nets of each overflowing cell
 # again and stops on any overflow left.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# Non-default rules of the gated branches
+# On the tree stage of commit 3ea229d the route after the repair left one
+# track of overflow in one cell, and routing that cell's nets again or
+# spreading its cells moved it to a neighbouring cell; every such cell
+# carried root nets of gated branches under the tree's rule of double
+# spacing (runs/sketch_global_route_3.rst). The sketch has 408 gated
+# branches (return slots and queue entries), each with two ruled nets; they
+# keep default spacing, as at the top, and the register trees keep their
+# rules.
+source [file normalize flow/backend/gated_branch_rules.tcl]

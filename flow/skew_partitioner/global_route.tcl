@@ -24,54 +24,12 @@ set_global_routing_layer_adjustment M2 0.18
 set_global_routing_layer_adjustment M8 1.0
 
 # Non-default rules of the gated branches
-# The tree builder gives the root nets of every tree a rule of double
-# spacing, and each clock gate's branch is a tree of its own. In the tree
-# database of the seventh build, 30 splitter clocks of the register bank and
-# 16 key clocks of the hot-set table ran those ruled roots 30 to 60 um
-# across the north strip's east end, x 245 to 306 um; that is where the
-# router's congestion reports put every remaining overflow (horizontal, one
-# track short), and the splitter clocks' rules were the ones it took back
-# first (runs/top_rebuild_6.rst). A gated branch of two nets (the gate's
-# output and the level under it) keeps default spacing; the trees of the
-# clock ports and the strips keep their rules.
-set block [ord::get_db_block]
-set branch_rules [dict create]
-foreach net [$block getNets] {
-  set ndr [$net getNonDefaultRule]
-  if {$ndr ne "NULL"} {
-    dict lappend branch_rules [$ndr getName] $net
-  }
-}
-set cleared_nets 0
-set kept_nets 0
-dict for {rule nets} $branch_rules {
-  set gated 0
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set gated 1
-    }
-  }
-  if {$gated && [llength $nets] <= 2} {
-    foreach net $nets {
-      $net setNonDefaultRule NULL
-      incr cleared_nets
-    }
-  } else {
-    incr kept_nets [llength $nets]
-  }
-}
-# The timing ECO sources this file again on the routed database, where the
-# rules are already cleared; a design without any clock gate output is an
-# error either way.
-set gate_outputs 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    incr gate_outputs
-  }
-}
-puts "Gated branch clock nets set to default spacing: $cleared_nets; clock nets that keep the tree's rule: $kept_nets; clock gate outputs: $gate_outputs"
-if {$gate_outputs == 0} {
-  utl::error FLW 951 "No clock gate output found"
-}
+# In the tree database of the seventh build, 30 splitter clocks of the
+# register bank and 16 key clocks of the hot-set table ran their ruled roots
+# 30 to 60 um across the north strip's east end, x 245 to 306 um; that is
+# where the router's congestion reports put every remaining overflow
+# (horizontal, one track short), and the splitter clocks' rules were the ones
+# it took back first (runs/top_rebuild_6.rst). A gated branch of two nets
+# keeps default spacing; the trees of the clock ports and the strips keep
+# their rules.
+source [file normalize flow/backend/gated_branch_rules.tcl]
