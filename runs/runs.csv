@@ -91,3 +91,6 @@ sketch_grt_trial_t5,sketch_partition,global route trial (as t6 with M5 adjustmen
 sketch_grt_trial_t6,sketch_partition,global route trial (route again and spread cells; commit 064331a),not read,not read,not read,1 cell (stage stopped),not run,not read
 lane_partition_route_3ea229d,lane_partition,detailed route and ECO (make from an empty build folder at commit 3ea229d; route 2 h 05 min on 4 threads; 14 swaps),3.1 (ECO's own read),not read,7.7 (ECO's own read),0,0 (router),not read
 sketch_partition_grt_gated_rules,sketch_partition,global route (make from an empty build folder; gated branches at default spacing; two repair rounds; 31 min),20.35,not read,5.21,0,not run,not read
+sketch_partition_route_27853d2,sketch_partition,detailed route (make at commit 27853d2; 1 h 08 min on 8 threads; 31.5 GB peak),not read,not read,not read,0,0 (router),not read
+skew_partitioner_place_27853d2,skew_partitioner,detailed placement (make from an empty build folder; ideal clocks),10.97,not read,not read,not run,not run,not read
+lane_partition_route_27853d2,lane_partition,detailed route and ECO (make from an empty build folder; lane inputs as at commit 3ea229d; route 1 h 57 min on 4 threads; 14 swaps),not read,not read,not read,0,0 (router),not read
