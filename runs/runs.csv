@@ -94,3 +94,5 @@ sketch_partition_grt_gated_rules,sketch_partition,global route (make from an emp
 sketch_partition_route_27853d2,sketch_partition,detailed route (make at commit 27853d2; 1 h 08 min on 8 threads; 31.5 GB peak),not read,not read,not read,0,0 (router),not read
 skew_partitioner_place_27853d2,skew_partitioner,detailed placement (make from an empty build folder; ideal clocks),10.97,not read,not read,not run,not run,not read
 lane_partition_route_27853d2,lane_partition,detailed route and ECO (make from an empty build folder; lane inputs as at commit 3ea229d; route 1 h 57 min on 4 threads; 14 swaps),not read,not read,not read,0,0 (router),not read
+top_tree_trial_27853d2,skew_partitioner,clock tree (trial on the lane's final views and the sketch's global-route views of commit 27853d2; 4 threads; 11.5 min; 4168 hold buffers),0.16,not read,10.0,not run,not run,not read
+top_grt_trial_27853d2,skew_partitioner,global route (trial on the same views; 204 gated branch nets at default spacing; 18.5 min),-0.92,not read,10.01,0,not run,not read

@@ -18,14 +18,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Settings of the decisions
-# The slew and port targets keep 10 and 8.8 ps inside the limits. Swaps may
-# not take setup or hold below 5 ps or below their value before the swap.
+# A clock buffer is placed only for register clock pins over the 60 ps slew
+# limit. With a target of 50 ps, the build of commit 27853d2 listed four
+# buffers for pins at 51.0 to 59.3 ps (none over the limit) and 81 scan input
+# delay cells behind them, and the scratch route of their 103 nets stayed at
+# 77 violations from its third to its eleventh iteration at 44 GB, and was
+# stopped. The port target keeps 8.8 ps inside its limit. Swaps may not take
+# setup or hold below 5 ps or below their value before the swap.
 set edits_path $::env(RESULTS_DIR)/5_eco_clock_edits.txt
 set decide_environment [list \
   ECO_INPUT_ODB=$::env(RESULTS_DIR)/5_eco.odb \
   ECO_SDC=[file normalize constraints/$::env(DESIGN_NAME)/func.sdc] \
   ECO_EDITS=$edits_path \
-  ECO_SLEW_TARGET_PS=50 \
+  ECO_SLEW_TARGET_PS=60 \
   ECO_PORT_TARGET_PS=50 \
   ECO_CLUSTER_UM=12 \
   ECO_SLACK_MARGIN_PS=5 \
