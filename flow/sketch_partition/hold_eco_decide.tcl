@@ -210,13 +210,15 @@ proc candidates {pin_name} {
   # A pin on a clock net (the tree's, and a register's or a macro's clock
   # pin) clears the list, so it keeps the launching register and the cells
   # after it.
+  # A port of the block (a path from an input) is no cell of it.
   set cells {}
   foreach path_pin $path_pins {
     set cell [get_cells -quiet -of_objects $path_pin]
-    if {[llength $cell] != 1} {
+    set db_pin [sta::sta_to_db_pin $path_pin]
+    if {[llength $cell] != 1 || $db_pin eq "NULL"} {
       continue
     }
-    set net [[sta::sta_to_db_pin $path_pin] getNet]
+    set net [$db_pin getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       set cells {}
       continue
