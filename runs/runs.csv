@@ -96,3 +96,6 @@ skew_partitioner_place_27853d2,skew_partitioner,detailed placement (make from an
 lane_partition_route_27853d2,lane_partition,detailed route and ECO (make from an empty build folder; lane inputs as at commit 3ea229d; route 1 h 57 min on 4 threads; 14 swaps),not read,not read,not read,0,0 (router),not read
 top_tree_trial_27853d2,skew_partitioner,clock tree (trial on the lane's final views and the sketch's global-route views of commit 27853d2; 4 threads; 11.5 min; 4168 hold buffers),0.16,not read,10.0,not run,not run,not read
 top_grt_trial_27853d2,skew_partitioner,global route (trial on the same views; 204 gated branch nets at default spacing; 18.5 min),-0.92,not read,10.01,0,not run,not read
+sketch_partition_final_c2c5d95,sketch_partition,timing ECO (30 swaps) then clock ECO (no edit) and hold ECO (10 swaps); sign-off run of 2026-12-28,19.3,not read,2.9,0,0 (sign-off drc),12875
+skew_partitioner_cts_c2c5d95,skew_partitioner,clock tree on the partitions' final views (make; 9 min 51 s),0.16,not read,10.0,not run,not run,not read
+skew_partitioner_grt_c2c5d95,skew_partitioner,global route on the same views (make; 14 min 33 s),-0.81,not read,10.01,0,not run,not read
