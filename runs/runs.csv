@@ -99,3 +99,4 @@ top_grt_trial_27853d2,skew_partitioner,global route (trial on the same views; 20
 sketch_partition_final_c2c5d95,sketch_partition,timing ECO (30 swaps) then clock ECO (no edit) and hold ECO (10 swaps); sign-off run of 2026-12-28,19.3,not read,2.9,0,0 (sign-off drc),12875
 skew_partitioner_cts_c2c5d95,skew_partitioner,clock tree on the partitions' final views (make; 9 min 51 s),0.16,not read,10.0,not run,not run,not read
 skew_partitioner_grt_c2c5d95,skew_partitioner,global route on the same views (make; 14 min 33 s),-0.81,not read,10.01,0,not run,not read
+skew_partitioner_route_c2c5d95,skew_partitioner,detailed route (make on the partitions' final views; stopped at the session's end in its second optimization iteration),not read,not read,not read,0,4643 (router; after iteration 1),not read

@@ -30,7 +30,7 @@ another run.
 |---|---|---|---|
 | Lane partition (four instances) | unchanged since commit 48f0771 | make build from an empty build folder at commit 3ea229d (built again at commit 27853d2: the same 14 ECO swaps); detailed route 0 violations | SIGNOFF PASS, 27 checks (signoff 1.6d, 2026-12-27, build of commit 3ea229d): setup +6.55 ps, hold +7.68 ps, power 5.40 mW |
 | Sketch partition | commit a0b574f | make build from an empty build folder at commit c2c5d95: global route without overflow, detailed route 0 violations in 1 h 08 min, timing ECO (30 swaps), hold ECO (10 swaps), GDS and views (`runs/sketch_global_route_4.rst`, `runs/sketch_route_4.rst`) | SIGNOFF FAIL (2026-12-28), 24 checks pass: setup +19.3 ps, hold +2.9 ps, power 168.2 mW, gate simulation 24 of 24, LVS, equivalence, mutants. Routing, DRC and IR pass every item and fail only because their pending rows, written for the earlier build, covered nothing (now removed); record fails on cell area and wire length against the figures recorded from commit 7b252db. The full run has not been repeated since. |
-| Top | RTL of commit 7d43ffa, constraints of commit 2947176 | make build at commit c2c5d95 on the partitions' final views: placement +10.97 ps with ideal clocks; clock tree +0.16 ps setup and +10.0 ps hold after repair; global route without overflow, setup -0.81 ps and hold +10.01 ps in the flow's constraints; detailed route started (not finished when this status was written) | last run of commit 7b252db: SIGNOFF FAIL (routing, DRC), 25 checks pass; ir a `tool:` row |
+| Top | RTL of commit 7d43ffa, constraints of commit 2947176 | make build at commit c2c5d95 on the partitions' final views: placement +10.97 ps with ideal clocks; clock tree +0.16 ps setup and +10.0 ps hold after repair; global route without overflow, setup -0.81 ps and hold +10.01 ps in the flow's constraints; its detailed route had reached its second optimization iteration (4,643 violations after the first) when the session ended, and is not finished | last run of commit 7b252db: SIGNOFF FAIL (routing, DRC), 25 checks pass; ir a `tool:` row |
 | Fairness ECO revision of the sketch | `eco/fairness.patch` on the frozen RTL | netlist edit only (195 cells added, none moved, on the routed sketch of commit 4a18f0d); its routed stage has not run on the current sketch | not run |
 
 The current RTL and constraints pass the project's tests of the four
